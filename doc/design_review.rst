@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+writing it. They worked concrete cases through it: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the clock
+and power plans, and the design's own hazards. A second reading of the plan
+added the cases R1 to R5. Each row gives the failing case, its severity, the
+fix now in the specification, and the test or run that covers it. Bench runs
+are named as ``+test=NAME`` of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR1
+     - serious
+     - Integer delay of 100 samples: band sample 1,023 needs observation
+       index 4,192 or more, past the 4,096 captured, and the first samples
+       reach before index 0. A wrapped address pairs old data with the
+       reference and biases all 230 sums.
+     - Coarse delay applied at capture start, fine and fractional delay in
+       the extractor, band samples valid only with every tap inside the
+       capture, Gram sums over the fixed window n = 7 to 1,016.
+     - bench run ``delays`` (delay 0 and maximum against the model);
+       assertion on the extractor's read address
+   * - DR2
+     - serious
+     - Band 1 silent: band 0's rows 16 to 19 are zero, pivot 16 is 0, and
+       rsqrt(0) = infinity spreads NaN into all 40 coefficients. A zero
+       capture does the same to both bands.
+     - Per-band enable with identity image rows, programmable diagonal load,
+       pivot test against a threshold times the trace, seed table defined for
+       special inputs.
+     - bench run ``bands`` (band 1 silent, band 1 silent with load, zero
+       capture, near-singular data)
+   * - DR3
+     - serious
+     - hresetn alone during Gram band 0: the reset toggle looks like a new
+       request, and the core runs a phantom step. core_rst_n alone repeats a
+       step. Offsets change under a running extract.
+     - Four-phase handshake reset to 0, acceptance only after the request was
+       seen low, abort when the request falls early, foreign resets
+       synchronized into each side, configuration copied at acceptance.
+     - bench run ``resets``; assertion in core_control that no step starts
+       without a fresh request
+   * - DR4
+     - serious
+     - core_rst_n after 13 of 40 beats: the next set lands at the actuator as
+       beats 13 onward.
+     - coef_last on beat 39, an aborted set never resumed, coef_first on beat
+       0 (see R3).
+     - bench run ``stream``
+   * - DR5
+     - serious
+     - Controller gate with its test enable on scan_en: scan_en falling in a
+       high phase of core_clk gives a runt edge before the launch pulse.
+     - Gate test enable tied low, enable from the pulse window, mux switched
+       only between low clocks, scan_en changed only while scan_clk is low.
+     - controller netlist simulation, scan_en falling at each phase
+   * - DR6
+     - moderate
+     - ref_valid every fourth cycle: a trigger at phase 1 or phase 0 aligns
+       reference k with observation 4k+3 or 4k.
+     - Capture starts at the first ref_valid at or after the trigger.
+     - bench run ``phases`` (four trigger phases give identical
+       coefficients)
+   * - DR7
+     - moderate
+     - I = 32,760 rounds to 2,048, which wraps to -2,048 in 12 bits.
+     - Round and saturate to +/-2,047.
+     - bench run ``full_scale``
+   * - DR8
+     - moderate
+     - test_domain = 2'b11 pulses both domains in one window.
+     - 2'b11 selects neither controller.
+     - controller netlist simulation with test_domain = 2'b11
+   * - DR9
+     - moderate
+     - test_mode changing while hclk runs gives a runt pulse through the
+       plain hclk mux.
+     - test_mode changes only while all three resets are asserted (interface
+       notes, Test modes).
+     - controller netlist simulation changes test_mode under reset
+   * - DR10
+     - moderate
+     - An output flop far from the mean clock arrival, with OCV on the
+       latency, misses the 470 ps coef budget.
+     - coef_stream output flops at the notch's inner corner, latency near the
+       domain mean.
+     - placed slow-corner timing of coef_* ports
+   * - DR11
+     - moderate (estimate)
+     - From a south-edge pin to obs RAM clock pins at y = 180 um the tree
+       reaches 355 to 385 ps against the 350 ps cap.
+     - Capture bank in MX with clock pins facing the elbow, core_clk pin
+       under the elbow, trunk on upper layers.
+     - insertion and skew per domain at the first clock tree
+   * - DR12
+     - moderate
+     - At 7,000 um2 of cells the 52% outline is 177 um tall, too short for
+       two 84 um RAMs stacked.
+     - Outline stays at 52%. Below 180 um one RAM pair moves to the east arm.
+     - floorplan check in CI
+   * - DR13
+     - moderate
+     - At LANES = 5 or 6 the lane region between the RAM pairs is 68% or 80%
+       dense while the east arm is 20%.
+     - Lane region sized from LANES to at most 55% and free to cross into the
+       east arm.
+     - placement density map of the elbow in the run record
+   * - DR14
+     - moderate
+     - A complex element update is two chained FMAs per part between read
+       and write-back, so 9 cycles hold only with an FMA latency of 3.
+     - FMA latency fixed at 3 cycles, schedule interleaves independent
+       elements.
+     - solver assertion on read-after-write distance; solver unit test
+       against the model
+   * - DR15
+     - moderate
+     - AHB readback of a solve RAM while the solver uses its single port has
+       no defined outcome.
+     - A window read of a RAM that an engine owns gets ERROR.
+     - bench run ``ahb``
+   * - R1
+     - serious
+     - The configuration was copied at every step, so a delay written during
+       the capture of an update moved the extraction of that same update.
+     - The whole configuration is copied into hclk shadow registers at
+       START, and every step of the update uses that copy.
+     - bench run ``ahb`` (configuration write during an update)
+   * - R2
+     - serious
+     - With band 1 disabled, the identity pivots of 1.0 fail a test against
+       threshold times trace, so a healthy band 0 never streams.
+     - Inactive rows are exempt from the pivot test, and the trace sums the
+       active rows only.
+     - bench run ``bands`` (band 1 disabled)
+   * - R3
+     - serious
+     - After a set is cut short by hresetn, the actuator's index stays
+       mid-set and the next set is stored from there.
+     - coef_first on beat 0, and the actuator restarts its index there.
+     - bench run ``stream``
+   * - R4
+     - serious
+     - An NCO starting at phase 0 on the first stored sample rotates the
+       extracted band with the trigger time, which direct and conjugate taps
+       cannot both absorb.
+     - capture_front counts observation samples continuously, and each NCO
+       starts at its frequency word times the number of the first captured
+       sample (``CAPTURE_INDEX``).
+     - bench runs check ``CAPTURE_INDEX``; model test compares triggers one
+       reference period apart
+   * - R5
+     - moderate
+     - The stream contents of a disabled band were undefined, so stale or
+       random coefficients could be sent as valid.
+     - 40 beats always, zeros on the beats of a disabled band, and
+       coef_enable low on them.
+     - bench run ``bands`` (band 1 disabled)
