@@ -330,7 +330,8 @@ cycle. It follows IEEE 754 binary32 with these rules:
 
 * round to nearest, ties to even;
 * a subnormal input is taken as zero with its sign;
-* a result whose rounded magnitude is below 2^-126 is flushed to +0;
+* a result is rounded to 24 significant bits with an unbounded exponent,
+  and if that rounded magnitude is below 2^-126 it is flushed to +0;
 * every zero result is +0, whatever the signs of the operands;
 * an overflow gives infinity with the result's sign;
 * infinity times zero, infinity minus infinity and any NaN input give the
@@ -393,6 +394,13 @@ subnormal is +infinity (0x7F800000), of a negative normal or -infinity the NaN
 rsqrt(d) starts from y = seed(d) and h = FMA(d, 0.5, +0), then runs three
 Newton steps, each of t = FMA(y, y, +0), s = FMA(-h, t, 1.5),
 y = FMA(y, s, +0).
+
+These steps give rsqrt(d) within 2 ulp of the exact value for d from 2^-125
+up to 2^125. Outside that range h or y x y falls below 2^-126 and is flushed,
+and the result is wrong. Software must keep ``PIVOT_THRESHOLD`` at 2^-125
+or above. A pivot that passes its test then lies inside the range, because it
+is above the threshold times a trace of at least 1, and every diagonal stays
+below 2^34 even with the largest ``DIAG_LOAD``.
 
 Cholesky factorization and substitution
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
