@@ -49,7 +49,7 @@ module band_extractor (
   logic        word_arrives;
   logic [1:0]  word_ram;
   logic [127:0] selected_word;
-  logic [31:0] sample;
+  logic [31:0] sample_inverted;
   logic [95:0] sample_hold;
 
   logic [7:0]  cosine_negative;
@@ -150,13 +150,14 @@ module band_extractor (
     endcase
   end
 
-  // Lane 0 goes straight to the mixer input, lanes 1 to 3 follow from the hold register
+  // Lane 0 goes straight to the mixer input, lanes 1 to 3 follow from the hold register.
+  // The mixer input is kept as its complement, so the kit's inverted-output flop feeds the Booth rows directly.
   always_ff @(posedge clk) begin
     if (word_arrives) begin
-      sample      <= selected_word[31:0];
-      sample_hold <= selected_word[127:32];
+      sample_inverted <= ~selected_word[31:0];
+      sample_hold     <= selected_word[127:32];
     end else begin
-      sample            <= sample_hold[31:0];
+      sample_inverted   <= ~sample_hold[31:0];
       sample_hold[63:0] <= sample_hold[95:32];
     end
   end
@@ -179,7 +180,7 @@ module band_extractor (
 
   mixer u_mixer (
     .clk             (clk),
-    .sample          (sample),
+    .sample          (~sample_inverted),
     .cosine_negative (cosine_negative),
     .cosine_one      (cosine_one),
     .cosine_two      (cosine_two),

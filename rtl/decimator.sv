@@ -17,10 +17,10 @@ module decimator (
   logic [31:0]      history [1:15];
   logic [31:0]      near_a;
   logic [31:0]      near_b;
-  logic [16:0]      pair_a_i;
-  logic [16:0]      pair_a_q;
-  logic [16:0]      pair_b_i;
-  logic [16:0]      pair_b_q;
+  logic [16:0]      pair_a_i_inverted;
+  logic [16:0]      pair_a_q_inverted;
+  logic [16:0]      pair_b_i_inverted;
+  logic [16:0]      pair_b_q_inverted;
   logic [1:0]       tap_phase;
   logic [1:0][31:0] accumulator_i;
   logic [1:0][31:0] accumulator_q;
@@ -255,18 +255,19 @@ module decimator (
     endcase
   end
 
+  // The pair sums are kept as their complement for the same reason as the history
   always_ff @(posedge clk) begin
-    pair_a_i  <= pair_sum(near_a[15:0], ~history[15][15:0]);
-    pair_a_q  <= pair_sum(near_a[31:16], ~history[15][31:16]);
-    pair_b_i  <= pair_sum(near_b[15:0], ~history[11][15:0]);
-    pair_b_q  <= pair_sum(near_b[31:16], ~history[11][31:16]);
-    tap_phase <= phase;
+    pair_a_i_inverted <= ~pair_sum(near_a[15:0], ~history[15][15:0]);
+    pair_a_q_inverted <= ~pair_sum(near_a[31:16], ~history[15][31:16]);
+    pair_b_i_inverted <= ~pair_sum(near_b[15:0], ~history[11][15:0]);
+    pair_b_q_inverted <= ~pair_sum(near_b[31:16], ~history[11][31:16]);
+    tap_phase         <= phase;
   end
 
   // MULTIPLY AND ACCUMULATE
   always_ff @(posedge clk) begin
-    accumulator_i <= reduce_rows(accumulate_rows(pair_a_i, pair_b_i, tap_phase, accumulator_i));
-    accumulator_q <= reduce_rows(accumulate_rows(pair_a_q, pair_b_q, tap_phase, accumulator_q));
+    accumulator_i <= reduce_rows(accumulate_rows(~pair_a_i_inverted, ~pair_b_i_inverted, tap_phase, accumulator_i));
+    accumulator_q <= reduce_rows(accumulate_rows(~pair_a_q_inverted, ~pair_b_q_inverted, tap_phase, accumulator_q));
   end
 
   // ROUND AND SATURATE

@@ -207,7 +207,7 @@ module gram_engine #(
   logic [11:0]      reference_real;
   logic [11:0]      reference_imag;
 
-  // Bits 2:0 of each component only reach the rounding through bit 3.
+  // Bits 2:0 of a component cannot change q(x), so they are not selected.
   assign own_word = band ? band_word1 : band_word0;
   assign other_word = band ? band_word0 : band_word1;
   assign own_sample_real = own_word[32*lane_stage[2] + 3 +: 13];
@@ -312,12 +312,13 @@ module gram_engine #(
   entry_t       write_next;
   logic         diagonal;
   logic         row_inactive;
+  logic         diag_active;
   logic [40:0]  diag_term;
 
   assign write_next = next_entry(write_entry);
   assign diagonal = write_entry.row == write_entry.column;
   assign row_inactive = !other_enabled && write_entry.row >= 5'd16;
-  assign diag_term = diagonal && !row_inactive ? {9'd0, diag_load} : 41'd0;
+  assign diag_term = diag_active ? {9'd0, diag_load} : 41'd0;
   assign write_now = write_state == WRITE_WAIT && result_valid && real_ready;
   assign write_last = write_now && !write_next.active;
 
@@ -329,6 +330,7 @@ module gram_engine #(
       write_address <= '0;
       real_ready <= 1'b0;
       convert_valid <= 1'b0;
+      diag_active <= 1'b1;
     end else begin
       convert_valid <= write_state == WRITE_REAL || write_state == WRITE_IMAG;
       case (write_state)
@@ -350,6 +352,7 @@ module gram_engine #(
           end
           if (write_now) begin
             write_entry <= write_next;
+            diag_active <= write_next.row == write_next.column && (other_enabled || write_next.row < 5'd16);
             write_address <= write_address + 8'd1;
             write_lane <= write_lane + 3'd1;
             write_state <= write_lane == 3'(LANES - 1) || !write_next.active ? WRITE_IDLE : WRITE_REAL;

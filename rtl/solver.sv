@@ -607,6 +607,11 @@ module solver (
 
   // Queues shift by one each cycle. An access planned for offset o from the
   // issue cycle enters at o - 1; the issue check has made sure it is free.
+  // An element update reads b at +1, a at +2 and the element at +4, issues
+  // its FMAs at +6, +7, +9 and +10 and writes back at +13, nine cycles after
+  // the read. A diagonal update reads at +1 and +3, issues at +5 and +8 and
+  // writes at +12. A scale task reads at +1, issues at +4 and +5 and writes
+  // at +8. The second FMA of a chain takes the first result as its addend.
   access_t    port_next [PORT_DEPTH];
   operation_t op_next [OP_DEPTH];
 

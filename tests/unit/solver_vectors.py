@@ -189,6 +189,13 @@ def fma_operands(rng, count):
         a = pattern(rng.getrandbits(1), 126, 0x7FFFFF - rng.randint(0, 3))
         add(a, b, 0)
 
+    # a tiny product pulls the addend across 2^-126, rounding to it or below it
+    for _ in range(count // 32):
+        a = pattern(rng.getrandbits(1), rng.randint(50, 53), rng.getrandbits(23))
+        b = pattern(0, rng.randint(48, 51), rng.getrandbits(23))
+        c = pattern(rng.getrandbits(1), 1, rng.choice([0, 0, 1, 2, rng.getrandbits(23)]))
+        add(a, b, c)
+
     # addend far above and far below the product
     for _ in range(count // 16):
         add(random_normal(rng, 60, 80), random_normal(rng, 60, 80), random_normal(rng, 100, 254))
