@@ -84,9 +84,11 @@ are named as ``+test=NAME`` of the top-level testbench.
      - moderate
      - test_mode changing while hclk runs gives a runt pulse through the
        plain hclk mux.
-     - test_mode changes only while all three resets are asserted (interface
-       notes, Test modes).
-     - controller netlist simulation changes test_mode under reset
+     - test_mode changes only while all three resets are asserted, which
+       then stay asserted for 8 more hclk tree pulses (interface notes, Test
+       modes). The short phase is not removed but kept inside the reset.
+     - controller netlist simulation changes test_mode at eight phases of
+       hclk under reset and counts the full pulses before the release
    * - DR10
      - moderate
      - An output flop far from the mean clock arrival, with OCV on the

@@ -408,7 +408,10 @@ hreadyout is high, hresp is OKAY, hrdata is 0 and irq is low.
 Test modes
 ----------
 
-test_mode must change only while all three resets are asserted. scan_en must
-change only while scan_clk is low. In capture mode the clock controller of the
+test_mode must change only while all three resets are asserted, and the
+resets must then stay asserted for at least 8 more pulses of the hclk tree.
+The hclk mux is a plain mux, so the change can cut one hclk phase short, and
+those pulses clear any flop that it upset. scan_en must change only while
+scan_clk is low. In capture mode the clock controller of the
 domain chosen by test_domain passes exactly two functional-frequency pulses
 after scan_en falls. test_domain = 2'b11 or 2'b00 passes none.

@@ -186,3 +186,431 @@ A solve file is compared only for a band that solved, and then in entries
 the schedule, while its coefficient entries 230 to 249 are never written in
 that update. A disabled band's RAM is not touched. Entries that the update
 does not write are 0 in the file.
+
+Testbench
+---------
+
+The top-level testbench ``tb/oeq_tb.sv`` drives ``oeq`` at its ports only
+and checks what the interface notes (Bekasi-OEQ interface) specify. Three
+helper modules sit beside it: ``ahb_master`` issues single AHB-Lite
+transfers, ``sample_source`` plays a case's observation and reference
+streams from ``tests/cases/``, and ``coef_sink`` drives coef_ready and checks
+every beat. A run is chosen by ``+test=NAME`` and ``+seed=N`` (default 1,
+which seeds the random delays and the back-pressure). It ends with
+``BENCH PASS``, or with ``BENCH FAIL`` and the number of errors. A run stops
+after 20 errors, and a watchdog stops it after 2 ms of simulated time.
+
+Stimulus
+~~~~~~~~
+
+The three functional clocks run at their nominal periods from unrelated
+start phases. scan_clk is held low, and test_mode, scan_en, test_domain and
+scan_in are held at 0. Every input changes at the falling edge of its clock
+and every output is sampled there, so the bench never races the block.
+
+Each run starts with all three resets asserted together for 32 ns, the
+minimum length. An update then follows the timing of the case files
+(section Case files above). Before the START the bench writes config words
+0 to 9 into the registers, sets ``IRQ_ENABLE`` to 3 and clears
+``IRQ_STATUS``. When the observation counter does not stand at the case's
+config word 17, the bench asserts smp_rst_n alone for 32 ns while the block
+is idle and then pads with observation samples outside any capture.
+
+Checks
+~~~~~~
+
+The following are checked in every run:
+
+* Every beat taken is compared with ``coef.hex``. coef_first must be high on
+  beat 0 only, coef_last on beat 39 only, coef_enable must equal
+  ``BAND_ENABLE`` of the beat's band, and a disabled band's data must be 0.
+* coef_valid must stay low whenever no set is expected, so a stale or
+  repeated set fails the run. While coef_valid is high and coef_ready low,
+  the beat must hold, except in the drop window of an abort. From the third
+  core_clk cycle of core_rst_n on, coef_valid must be low.
+* After every update, STATUS must equal config word 15, and
+  ``IRQ_STATUS``, irq, ``UPDATE_COUNT`` and ``CAPTURE_INDEX`` must equal the
+  bench's own model of them. ``CAPTURE_INDEX`` is the number of samples
+  sent since the last smp_rst_n before the stream, plus the start cycle and
+  ``DELAY_COARSE``. For each band that solved, solve RAM entries 230 to 249
+  are read through the window, and entries 0 to 249 where a run asks for
+  full readback.
+* During an update STATUS.STEP never goes back and irq stays low.
+* Every ERROR response takes two cycles, hreadyout is high on an idle bus,
+  and while hresetn is asserted hreadyout is high, hresp OKAY, hrdata 0 and
+  irq low.
+
+The interface notes leave some numbers open. The bench reads them as
+follows, and a different reading changes only the bound named here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bench rule
+   * - coef_valid falls after core_rst_n
+     - within 3 core_clk cycles of the falling edge of the port
+   * - coef_valid falls after hresetn or an ABORT
+     - within 20 core_clk cycles of the falling edge of hresetn or of the
+       end of the write to ``CONTROL``, which covers one hclk cycle, a
+       two-flop synchronizer and the 3-cycle drop
+   * - STATUS after ABORT
+     - ``ABORTED`` and not BUSY in the next transfer, two hclk cycles later
+   * - update with no band enabled
+     - DONE within 8 hclk cycles of the START
+   * - reserved register bits
+     - read as 0
+   * - core_rst_n or smp_rst_n while idle
+     - change no register
+   * - ``CAPTURE_INDEX`` after an overflow or an abort after the capture
+     - holds G0 of that capture
+
+Runs
+~~~~
+
+The update of one band takes about 75 us of simulated time and that of two
+bands about 135 us. Verilator runs the RTL at 15 to 35 us per second on
+one thread, idle or busy, so the bench holds few full updates. Where a run
+only needs the capture, it reads ``CAPTURE_INDEX`` once the extract step
+has begun and then aborts the update. Where a run cuts a set with a reset
+after beat 13, the coefficients are still checked, because the bench reads
+entries 230 to 249 of both solve RAMs through the window after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+     - simulated time
+   * - ``workload``
+     - workload, a full update with coef_ready high. The run prints
+       ``FIGURE update_cycles N`` and gives the activity for power.
+     - 136 us
+   * - ``delays``
+     - delay_zero up to its capture. delay_max is streamed and cut by
+       hresetn after beat 13, with a read in the first hclk cycle after it,
+       and its coefficients are then read back.
+     - 145 us
+   * - ``phases``
+     - phase0 to phase3 and trigger_later up to their capture. phase0 gets
+       extra triggers before the START and right after it, and phase3 a
+       second trigger 5 cycles after the first. A FIFO overflow follows,
+       with core_clk at 125 MHz.
+     - 29 us
+   * - ``bands``
+     - band1_silent, a full update
+     - 124 us
+   * - ``resets_core``
+     - full_scale under back-pressure (coef_ready low for 2,000 cycles,
+       then random at 40%), with the band0_disabled configuration written
+       during it. core_rst_n cuts the set after beat 13, and START follows
+       in the first hclk cycle after it. core_rst_n then hits the capture,
+       extract and Gram steps of the updates that follow, and the last
+       update started runs to its end with coef_ready random at 50%.
+     - 231 us
+   * - ``resets_smp``
+     - resets of minimum length swept over a window read and over the
+       START, capture request and arm handshakes. smp_rst_n then hits the
+       capture, extract and Gram steps of band1_disabled, and the last
+       update started runs to its end and is compared in full.
+     - 145 us
+   * - ``resets_hclk``
+     - hresetn in the capture, extract, Gram and solve steps of
+       band0_disabled. Each is followed by a write in the first hclk cycle
+       and an update with no band.
+     - 85 us
+   * - ``ahb``
+     - register access, every response of the interface table and the
+       interrupt. band0_disabled runs with window reads in every step,
+       START while busy, every configuration register rewritten and
+       coef_ready low in the stream step, and ABORT cuts it after beat 13.
+       The next update runs up to its capture with the rewritten
+       ``DELAY_COARSE``. ABORT in the capture step and core_rst_n and
+       hresetn while idle follow.
+     - 98 us
+
+In a reset sweep the reset starts 0 to 40 ns after the write to
+``CONTROL`` completes, or 0 to 31 ns after the address phase of a window
+read, in steps of 1 ns plus a random quarter, which places it in every
+cycle of each clock that the crossing involves. Each sweep is run for
+core_rst_n, hresetn and all three together, and the START sweep also for
+smp_rst_n. After each reset the bench checks STATUS and ``IRQ_STATUS``, or
+that the window still returns the word read before the sweep.
+
+In a reset chain the bench reaches the step by polling STATUS, waits a
+random time inside it, and asserts the reset for 32 to 40 ns. In the
+capture step the reset falls in mid-capture, 1,000 samples after the
+start. After core_rst_n or smp_rst_n the START is written in the first
+hclk cycle after the release. While core_rst_n is asserted a window read
+must get ERROR. While hresetn is asserted a write of ``DELAY_COARSE`` and a
+read of ID must be ignored.
+
+Throughput
+~~~~~~~~~~
+
+``update_cycles`` counts core_clk rising edges from the first edge after
+the smp_clk edge that samples the last captured observation sample
+(stream cycle start + S + 4,095) up to the edge that takes beat 39, with
+coef_ready held high. The bar is 160,000.
+
+Coverage of the design review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - runs
+   * - DR1
+     - ``delays`` (delay_max against the model, delay_zero up to its capture)
+   * - DR2
+     - ``bands`` (band 1 silent), ``resets_smp`` (band 1 disabled)
+   * - DR3
+     - ``resets_core``, ``resets_smp``, ``resets_hclk``
+   * - DR4, R3
+     - ``resets_core`` (set cut by core_rst_n, a full set from beat 0
+       later), ``delays`` (set cut by hresetn), ``ahb`` (set cut by ABORT)
+   * - DR6, R4
+     - ``phases``; every run checks ``CAPTURE_INDEX``
+   * - DR7
+     - ``resets_core`` (full_scale against the model)
+   * - DR15
+     - ``ahb``
+   * - R1
+     - ``ahb`` and ``resets_core`` (configuration rewritten during an update)
+   * - R2, R5
+     - ``resets_smp`` (band1_disabled, full solve RAM 0),
+       ``resets_core`` and ``ahb`` (band0_disabled)
+
+DR5, DR8 and DR9 concern test mode and are covered by the netlist checks
+below.
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+The runs were cut to what the simulation speed allows. These are not run
+by the bench:
+
+* the cases near_singular, zero_capture and band1_silent_loaded, and the
+  coefficients of delay_zero, phase1 to phase3 and trigger_later (their
+  captures are checked),
+* core_rst_n and smp_rst_n in the solve step, and smp_rst_n in the stream
+  step,
+* a full set after a set cut by hresetn or ABORT, and a full set under
+  back-pressure that is compared with the model,
+* test mode, scan and the clock controllers.
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+The bench was run once on faulty inputs, made in copies outside the
+repository, and failed each time with the expected message:
+
+* a changed beat of workload and of delay_max, a changed expected STATUS
+  (band1_silent) and ``CAPTURE_INDEX`` (phase2), a changed Gram entry of
+  band1_disabled and a changed coefficient of full_scale in the solve files;
+* port faults between the block and the bench: coef_first held low,
+  coef_enable inverted, one data bit of beat 5 flipped, a one-cycle
+  coef_valid pulse while idle, hresp held low, irq held low, a STATUS bit
+  flipped in hrdata, coef_ready seen high by the block while the bench held
+  it low, and the trigger delayed by 3 cycles.
+
+Results
+~~~~~~~
+
+All eight runs pass on the RTL under ``signoff run --only design,bench``,
+which reports 64 s for the runs, above the 40 s at which gatesim and
+mutants become slow. They also pass in a Verilator build of our own with
+fakeram models that replace the word on a write and return random data
+while ce_in is 0. ``update_cycles`` is 137,351. The eight runs simulate
+993 us in all.
+
+Netlist checks
+--------------
+
+Three testbenches in ``tests/netlist/`` simulate gate-level netlists of
+``oeq`` in Icarus Verilog (``iverilog -g2012``, four-state). The cells are
+the kit's own Verilog models, used where they lie. The kit ships RVT models
+only, so the Makefile writes a copy of the netlist into ``build/checks/`` in
+which every L and SL cell is renamed to its RVT master of the same function.
+Icarus applies neither the path delays nor the timing checks of the specify
+blocks by default, so every cell is zero-delay and the notifiers never
+change. No defines were needed. The SRAM macros use the four-state models in
+``tests/netlist/models/`` and the register file uses the project's model in
+``tb/models/``. The kit's own fakeram models are not used, because they OR
+the write data into the word and return X while ce_in is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM model
+     - behaviour
+   * - read
+     - rd_out registered on clk when ce_in is 1, old word on a write
+   * - idle
+     - rd_out holds while ce_in is 0
+   * - unknown control
+     - an unknown ce_in, we_in or addr_in gives an unknown rd_out, and a
+       write that may happen makes the addressed word, or every word, X
+
+We run the three checks with ``make -C tests/netlist all``, and each of them
+once on a faulty netlist with ``make -C tests/netlist fails``. Each
+target exits non-zero on failure, and a run passes only with exit status 0
+and the testbench's own PASS line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - netlist (make variable)
+     - testbench
+   * - ``controller``
+     - ``build/oeq/1_synth.v`` (SYNTH_NETLIST)
+     - ``controller_tb.sv``, ``clock_monitor.sv``
+   * - ``xcheck``
+     - ``build/oeq/1_synth.v`` (SYNTH_NETLIST)
+     - ``xcheck_tb.sv``
+   * - ``scan_shift``
+     - ``build/oeq/4_place.v`` and ``build/oeq/scan_chains.txt``
+       (SCAN_NETLIST, SCAN_CHAINS)
+     - ``scan_chains.py``, ``scan_shift_tb.sv``
+
+Clock controllers
+~~~~~~~~~~~~~~~~~
+
+The controller check runs on the full synthesized netlist, not on
+``clock_controller`` alone. It watches pin Y of
+``u_core_clock_controller.u_mux.u_cell``, ``u_smp_clock_controller.u_mux.u_cell``
+and ``u_hclk_mux.u_cell`` by hierarchical name and sorts every pulse by its
+high phase:
+
+* a functional pulse lies within 5% of half the domain's period,
+* a scan pulse lies within 5% of half the scan_clk period,
+* anything else, a low phase shorter than 95% of half the domain's period,
+  or an X or Z on the root is an error,
+* the low phase between two functional pulses must also lie within 5% of
+  half the period.
+
+The testbench acts as the tester. scan_clk is held low between its pulses,
+so scan_en and test_domain change only while it is low. The three
+functional clocks run throughout with unrelated start offsets. The
+sequence is:
+
+1. Power-up in shift mode under reset, which also clears the window flops.
+2. Eight test_mode changes under reset. test_mode falls at k/8 of an hclk
+   period and rises again 8 hclk periods later at (7 - k)/8, for k = 0 to 7.
+   Every root must give full functional pulses in between.
+3. Sixteen capture windows with test_domain 01 and 10, scan_en falling at
+   each eighth of the selected clock's period. The selected root must give
+   exactly two functional pulses, the other root none, and the hclk root
+   the one scan_clk pulse that the window contains.
+4. Sixteen windows with test_domain 11 and 00, four phases each for each
+   clock. Neither root may pulse.
+
+Before every window four shift cycles must give exactly four scan pulses and
+no functional pulse on each root. The log ends with one pass or fail line
+for each of steps 2 to 4.
+
+Reset and unknown state
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The X check starts with every flop and memory word unknown. The three
+resets are asserted from time 0 and released together 8 hclk periods after
+hclk starts, between clock edges, with all three clocks running. From the
+release on, coef_valid, coef_first, coef_last and coef_enable are sampled at
+every falling edge of core_clk and hreadyout, hresp and irq at every falling
+edge of hclk, for 300 hclk cycles (about 1,280 core_clk cycles). None may be
+X or Z. In hclk cycle 20 the testbench reads the ID register, prints the
+data and fails if it has an unknown bit. The sample ports and coef_ready
+carry pseudo-random known values, and the test inputs are held at 0.
+
+Scan shift
+~~~~~~~~~~
+
+``scan_chains.py`` traces every chain of the stitched netlist from
+scan_out back to scan_in through buffers, inverters and lockup latches. It
+fails unless the order of the flops and the lockup latches match
+``scan_chains.txt`` and every SDFH flop sits on a chain. The SDFH flops have
+only QN, so each flop and each inverter on the path inverts, and the trace
+writes each chain's length and overall inversion for the testbench.
+
+The testbench holds shift mode (test_mode and scan_en at 1, test_domain
+00, resets released, functional clocks running) and applies a 32-bit LFSR
+pattern to all 16 scan_in ports for the longest chain plus 256 scan_clk
+cycles. scan_in changes in the middle of the low phase, and scan_out is
+sampled 100 ps before the rising edge. From cycle L on, scan_out of a chain
+of length L must equal the bit applied L cycles earlier, inverted when the
+chain inverts. A lockup latch adds no cycle.
+
+Faulty inputs
+~~~~~~~~~~~~~
+
+``mutate.py`` writes each faulty netlist from the good one. A demonstration
+target passes only when the check fails and reports the expected message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - fault
+     - expected report
+   * - ``controller-fails``
+     - SE of ``u_core_clock_controller.u_gate.u_cell`` on scan_en
+       (Design review, DR5)
+     - runt high phase on the core root
+   * - ``xcheck-fails``
+     - the flop behind coef_valid takes its own output as D, so it never
+       leaves X
+     - coef_valid unknown
+   * - ``scan_shift-fails``
+     - the second flop of chain 0 is bypassed
+     - the trace finds one flop fewer than listed, and scan_out[0]
+       mismatches
+
+What is not covered
+~~~~~~~~~~~~~~~~~~~
+
+* Timing. Every cell is zero-delay, so neither setup and hold, clock skew
+  nor the width of a glitch from unequal clock arrival is seen. Races are
+  decided by event order alone.
+* The data captured in a capture window, the flops' SE paths in capture and
+  any ATPG pattern. The scan check covers shift only.
+* A reset of one domain alone, test mode in the X check, and any update.
+  The X check says nothing about values that are known but wrong, apart
+  from the printed ID.
+* Placed netlists after clock tree synthesis, and the fast corner.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlist
+     - result
+   * - controller
+     - synthesized from the RTL of all units in ``build/checks`` with the
+       flow's synthesis script, assertion cells removed
+     - Steps 3 and 4 pass. Step 2 fails, because a test_mode change during
+       a high phase of hclk cuts that phase short on the hclk root (1,500,
+       1,000, 500 and 0 ps in the sweep). The rule that test_mode changes
+       only under reset keeps this runt inside the reset but does not
+       remove it.
+   * - xcheck
+     - the same
+     - Fails, because coef_first, coef_last and coef_enable stay X while
+       coef_valid is 0 after the reset. hreadyout, hresp, irq and coef_valid
+       are known throughout, and ID reads 0x4F455131.
+   * - scan_shift
+     - ``build/oeq/1_synth.v`` of the top level with stand-in engines,
+       stitched in ``build/checks`` with the flow's stitch procedures
+       (3,054 flops, chains of 190 to 192, two lockup latches, 13 clock
+       gates on scan_en). Two edits came first. Each synchronizer's second
+       stage was renamed from data_out to second_stage, and the buffers and
+       the tie net that the RTL's constant left on scan_out were removed.
+     - Pass. Without the second edit scan_out is driven twice, and the
+       trace rejects it.
+   * - the three demonstrations
+     - as above
+     - Each check rejects its faulty netlist.

@@ -146,17 +146,20 @@ module coef_stream (
     done <= 1'b0;
     if (reset | abort) begin
       coef_valid <= 1'b0;
+      coef_first <= 1'b0;
+      coef_last <= 1'b0;
+      coef_enable <= 1'b0;
     end else begin
-      if (load_output)
+      if (load_output) begin
         coef_valid <= head_valid;
+        coef_first <= head.first;
+        coef_last <= head.last;
+        coef_enable <= head.enable;
+      end
       done <= transfer & coef_last;
     end
-    if (load_output) begin
+    if (load_output)
       coef_data <= head.data;
-      coef_first <= head.first;
-      coef_last <= head.last;
-      coef_enable <= head.enable;
-    end
   end
 
 endmodule
