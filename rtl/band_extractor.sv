@@ -1,4 +1,4 @@
-// Band extractor: mixes the captured observation to one band, applies the fine and fractional delay and decimates by 4 into the band RAM.
+// Band extractor: NCO mix, fine and fractional delay and decimation by 4 of one band into its band RAM.
 module band_extractor (
   input  logic         clk,
   input  logic         reset,
@@ -34,32 +34,33 @@ module band_extractor (
     STREAM
   } state_t;
 
-  state_t      state;
-  logic [4:0]  bit_count;
-  logic [12:0] read_index;
-  logic        reading;
-  logic        read_request;
-  logic [1:0]  filter_phase;
-  logic        outputs_open;
-  logic        band_event;
-  logic        band_sample_valid;
-  logic [9:0]  band_index;
-  logic        last_write;
+  state_t       state;
+  logic [4:0]   bit_count;
+  logic         multiplier_bit;
+  logic [12:0]  read_index;
+  logic         reading;
+  logic         read_request;
+  logic [1:0]   filter_phase;  // k of the decimator's newest history entry
+  logic         outputs_open;
+  logic         band_event;
+  logic         band_sample_valid;
+  logic [9:0]   band_index;
+  logic         last_write;
 
-  logic        word_arrives;
-  logic [1:0]  word_ram;
+  logic         word_arrives;
+  logic [1:0]   word_ram;
   logic [127:0] selected_word;
-  logic [31:0] sample_inverted;
-  logic [95:0] sample_hold;
+  logic [31:0]  sample_inverted;
+  logic [95:0]  sample_hold;
 
-  logic [7:0]  cosine_negative;
-  logic [7:0]  cosine_one;
-  logic [7:0]  cosine_two;
-  logic [7:0]  sine_negative;
-  logic [7:0]  sine_one;
-  logic [7:0]  sine_two;
-  logic [31:0] delayed;
-  logic [31:0] filtered;
+  logic [7:0]   cosine_negative;
+  logic [7:0]   cosine_one;
+  logic [7:0]   cosine_two;
+  logic [7:0]   sine_negative;
+  logic [7:0]   sine_one;
+  logic [7:0]   sine_two;
+  logic [31:0]  delayed;
+  logic [31:0]  filtered;
   logic [127:0] band_word;
 
   // STEP CONTROL
@@ -90,11 +91,14 @@ module band_extractor (
     end
   end
 
+  // G0 bit of each multiply step, selected a cycle ahead to keep the 32-way select off the phase adder
   always_ff @(posedge clk) begin
     if (state == MULTIPLY) begin
-      bit_count <= bit_count - 5'd1;
+      bit_count      <= bit_count - 5'd1;
+      multiplier_bit <= start_index[bit_count - 5'd1];
     end else begin
-      bit_count <= 5'd31;
+      bit_count      <= 5'd31;
+      multiplier_bit <= start_index[31];
     end
   end
 
@@ -167,7 +171,7 @@ module band_extractor (
     .clk             (clk),
     .clear           (state == IDLE),
     .multiply        (state == MULTIPLY),
-    .multiplier_bit  (start_index[bit_count]),
+    .multiplier_bit  (multiplier_bit),
     .advance         ((state == STREAM) && (read_index[12:1] != 12'd0)),
     .frequency       (frequency),
     .cosine_negative (cosine_negative),
@@ -251,7 +255,7 @@ module band_extractor (
     end
     if (!reset && band_event && band_sample_valid) begin
       assert (read_index >= 13'd27)
-        else $error("band_extractor: band sample %0d reaches before the capture", band_index);
+        else $error("band_extractor: band sample %0d has a tap before sample 1", band_index);
     end
   end
 

@@ -127,12 +127,13 @@ module decimator (
     logic [15:0] carry_propagate;
     carry_generate  = a & b;
     carry_propagate = a ^ b;
+    // Each position in the upper half of a block of 2 span takes in the top of the lower half
     for (int span = 1; span < 16; span = span * 2) begin
-      for (int position = 15; position >= span; position--) begin
-        if ((position & span) != 0) begin
+      for (int position = span; position < 16; position++) begin
+        if (position % (2 * span) >= span) begin
           carry_generate[position]  = carry_generate[position]
-                                    | (carry_propagate[position] & carry_generate[position-position%(2*span)+span-1]);
-          carry_propagate[position] = carry_propagate[position] & carry_propagate[position-position%(2*span)+span-1];
+                                    | (carry_propagate[position] & carry_generate[position - position % (2 * span) + span - 1]);
+          carry_propagate[position] = carry_propagate[position] & carry_propagate[position - position % (2 * span) + span - 1];
         end
       end
     end
@@ -145,12 +146,13 @@ module decimator (
     logic [30:0] carry_propagate;
     carry_generate  = pair[0][30:0] & pair[1][30:0];
     carry_propagate = pair[0][30:0] ^ pair[1][30:0];
+    // Each position in the upper half of a block of 2 span takes in the top of the lower half
     for (int span = 1; span < 31; span = span * 2) begin
-      for (int position = 30; position >= span; position--) begin
-        if ((position & span) != 0) begin
+      for (int position = span; position < 31; position++) begin
+        if (position % (2 * span) >= span) begin
           carry_generate[position]  = carry_generate[position]
-                                    | (carry_propagate[position] & carry_generate[position-position%(2*span)+span-1]);
-          carry_propagate[position] = carry_propagate[position] & carry_propagate[position-position%(2*span)+span-1];
+                                    | (carry_propagate[position] & carry_generate[position - position % (2 * span) + span - 1]);
+          carry_propagate[position] = carry_propagate[position] & carry_propagate[position - position % (2 * span) + span - 1];
         end
       end
     end

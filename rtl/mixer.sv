@@ -12,8 +12,8 @@ module mixer (
   output logic [31:0] delayed    // w(i) as {Q, I}, three cycles after c(i)
 );
 
-  localparam int ROWS = 17;
-  localparam int BLEND_ROWS   = 6;
+  localparam int ROWS       = 17;
+  localparam int BLEND_ROWS = 6;
 
   // Every product row carries -2^(16+2r) for its inverted sign bit
   localparam logic [31:0] SIGN_CONSTANT = 32'h5556_0000;
@@ -149,12 +149,13 @@ module mixer (
     logic [30:0] carry_propagate;
     carry_generate  = pair[0][30:0] & pair[1][30:0];
     carry_propagate = pair[0][30:0] ^ pair[1][30:0];
+    // Each position in the upper half of a block of 2 span takes in the top of the lower half
     for (int span = 1; span < 31; span = span * 2) begin
-      for (int position = 30; position >= span; position--) begin
-        if ((position & span) != 0) begin
+      for (int position = span; position < 31; position++) begin
+        if (position % (2 * span) >= span) begin
           carry_generate[position]  = carry_generate[position]
-                                    | (carry_propagate[position] & carry_generate[position-position%(2*span)+span-1]);
-          carry_propagate[position] = carry_propagate[position] & carry_propagate[position-position%(2*span)+span-1];
+                                    | (carry_propagate[position] & carry_generate[position - position % (2 * span) + span - 1]);
+          carry_propagate[position] = carry_propagate[position] & carry_propagate[position - position % (2 * span) + span - 1];
         end
       end
     end
@@ -167,12 +168,13 @@ module mixer (
     logic [18:0] carry_propagate;
     carry_generate  = pair[0][18:0] & pair[1][18:0];
     carry_propagate = pair[0][18:0] ^ pair[1][18:0];
+    // Each position in the upper half of a block of 2 span takes in the top of the lower half
     for (int span = 1; span < 19; span = span * 2) begin
-      for (int position = 18; position >= span; position--) begin
-        if ((position & span) != 0) begin
+      for (int position = span; position < 19; position++) begin
+        if (position % (2 * span) >= span) begin
           carry_generate[position]  = carry_generate[position]
-                                    | (carry_propagate[position] & carry_generate[position-position%(2*span)+span-1]);
-          carry_propagate[position] = carry_propagate[position] & carry_propagate[position-position%(2*span)+span-1];
+                                    | (carry_propagate[position] & carry_generate[position - position % (2 * span) + span - 1]);
+          carry_propagate[position] = carry_propagate[position] & carry_propagate[position - position % (2 * span) + span - 1];
         end
       end
     end

@@ -42,12 +42,13 @@ module nco (
     logic [30:0] carry_propagate;
     carry_generate  = a[30:0] & b[30:0];
     carry_propagate = a[30:0] ^ b[30:0];
+    // Each position in the upper half of a block of 2 span takes in the top of the lower half
     for (int span = 1; span < 31; span = span * 2) begin
-      for (int position = 30; position >= span; position--) begin
-        if ((position & span) != 0) begin
+      for (int position = span; position < 31; position++) begin
+        if (position % (2 * span) >= span) begin
           carry_generate[position]  = carry_generate[position]
-                                    | (carry_propagate[position] & carry_generate[position-position%(2*span)+span-1]);
-          carry_propagate[position] = carry_propagate[position] & carry_propagate[position-position%(2*span)+span-1];
+                                    | (carry_propagate[position] & carry_generate[position - position % (2 * span) + span - 1]);
+          carry_propagate[position] = carry_propagate[position] & carry_propagate[position - position % (2 * span) + span - 1];
         end
       end
     end

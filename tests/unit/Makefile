@@ -167,3 +167,33 @@ core_control_unit:
 	verilator $(VERILATOR_FLAGS) --top-module core_control_tb -Mdir $(HSIDE)/core_control_obj \
 	  core_control_tb.sv stub_engine.sv $(RTL)/core_control.sv $(RTL)/synchronizer.sv
 	cd $(ROOT) && $(HSIDE)/core_control_obj/Vcore_control_tb
+
+# BAND EXTRACTOR
+EXTRACT     := $(BUILD)/band_extractor
+EXTRACT_RTL := $(addprefix $(RTL)/,band_extractor.sv nco.sv mixer.sv decimator.sv sine_table.sv)
+
+.PHONY: band_extractor band_extractor_lint band_extractor_run band_extractor_negative
+
+band_extractor: band_extractor_lint band_extractor_run band_extractor_negative
+
+$(EXTRACT)/cases.txt: band_extractor_vectors.py $(ROOT)/model/oeq_model.py $(RTL)/sine_table.sv
+	python3 band_extractor_vectors.py --out $(EXTRACT)
+
+# The port name abort is fixed by the unit boundaries and matches a C++ word.
+band_extractor_lint:
+	verilator --lint-only -Wall -Wno-SYMRSVDWORD --top-module band_extractor $(EXTRACT_RTL)
+	TMPDIR=/tmp yosys -q -p "read_slang --top band_extractor $(EXTRACT_RTL); hierarchy -check -top band_extractor"
+
+$(EXTRACT)/obj/Vband_extractor_tb: band_extractor_tb.sv $(EXTRACT_RTL) $(RTL)/sram_256x128.sv models/fakeram_256x128.v
+	verilator $(VERILATOR_FLAGS) --top-module band_extractor_tb -Mdir $(EXTRACT)/obj \
+	  band_extractor_tb.sv $(EXTRACT_RTL) $(RTL)/sram_256x128.sv models/fakeram_256x128.v
+
+band_extractor_run: $(EXTRACT)/cases.txt $(EXTRACT)/obj/Vband_extractor_tb
+	$(EXTRACT)/obj/Vband_extractor_tb +cases=$(EXTRACT) > $(EXTRACT)/run.log 2>&1; status=$$?; \
+	cat $(EXTRACT)/run.log; test $$status -eq 0 && grep -q '^PASS band_extractor_tb' $(EXTRACT)/run.log
+
+# One corrupted expected word per case must fail every extraction case.
+band_extractor_negative: $(EXTRACT)/cases.txt $(EXTRACT)/obj/Vband_extractor_tb
+	$(EXTRACT)/obj/Vband_extractor_tb +cases=$(EXTRACT) +corrupt=1 > $(EXTRACT)/negative.log 2>&1; status=$$?; \
+	grep '^FAIL\|passed' $(EXTRACT)/negative.log; \
+	test $$status -ne 0 && ! grep -q 'cycles from start to done' $(EXTRACT)/negative.log

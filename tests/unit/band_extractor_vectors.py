@@ -78,6 +78,18 @@ def check_sine_table():
         raise SystemExit(f"rtl/sine_table.sv differs from the table rule at indices {wrong[:10]}")
 
 
+def multiply_carries(frequency, start_index):
+    """Additions of the MSB-first serial multiply F x G0 that carry out of bit 31."""
+    phase = 0
+    carries = 0
+    for bit in range(31, -1, -1):
+        total = ((phase << 1) & MASK32) + (frequency if (start_index >> bit) & 1 else 0)
+        carries += total >> 32
+        phase = total & MASK32
+    assert phase == (frequency * start_index) & MASK32
+    return carries
+
+
 # STIMULUS
 
 def random_samples(rng, amplitude):
@@ -169,6 +181,8 @@ def main():
             raise SystemExit(f"{name}: model and reference differ first at band sample {first}: "
                              f"model {tuple(modelled[first])}, reference {expected[first]}")
 
+        if name == "max_delays" and multiply_carries(frequency, start_index) == 0:
+            raise SystemExit(f"{name}: the start-phase multiply has no carry out of bit 31")
         for stage in ("mixer", "filter"):
             if name == f"{stage}_saturation" and clamped[stage] == 0:
                 raise SystemExit(f"{name}: no {stage} result is clamped")
@@ -179,7 +193,8 @@ def main():
             write_words(folder / f"obs{ram}.hex", words)
         write_words(folder / "band.hex", band_image(expected))
         listing.append(f"{index} {band} {frequency:08x} {start_index:08x} {fine_delay:x} {fractional_delay:x} {name}\n")
-        print(f"case{index} {name}: {clamped['mixer']} mixer and {clamped['filter']} filter results clamped")
+        print(f"case{index} {name}: {multiply_carries(frequency, start_index)} multiply carries, "
+              f"{clamped['mixer']} mixer and {clamped['filter']} filter results clamped")
 
     (args.out / "cases.txt").write_text("".join(listing))
     print(f"{len(listing)} cases written to {args.out}, model and reference agree on all of them")
