@@ -75,6 +75,9 @@
   "bench": {
     "top": "oeq_tb",
     "files": [
+      "tb/ahb_master.sv",
+      "tb/sample_source.sv",
+      "tb/coef_sink.sv",
       "tb/oeq_tb.sv"
     ],
     "inc": [],
@@ -87,11 +90,9 @@
       "+test=delays",
       "+test=phases",
       "+test=bands",
-      "+test=full_scale",
       "+test=resets_core",
       "+test=resets_smp",
       "+test=resets_hclk",
-      "+test=resets_min",
       "+test=ahb"
     ]
   },

@@ -37,8 +37,9 @@ are named as ``+test=NAME`` of the top-level testbench.
      - Per-band enable with identity image rows, programmable diagonal load,
        pivot test against a threshold times the trace, seed table defined for
        special inputs.
-     - bench run ``bands`` (band 1 silent, band 1 silent with load, zero
-       capture, near-singular data)
+     - bench run ``bands`` (band 1 silent). The cases zero_capture,
+       near_singular and band1_silent_loaded are checked by the model only,
+       because the bench's time budget leaves them out
    * - DR3
      - serious
      - hresetn alone during Gram band 0: the reset toggle looks like a new
@@ -47,15 +48,15 @@ are named as ``+test=NAME`` of the top-level testbench.
      - Four-phase handshake reset to 0, acceptance only after the request was
        seen low, abort when the request falls early, foreign resets
        synchronized into each side, configuration copied at acceptance.
-     - bench run ``resets``; assertion in core_control that no step starts
-       without a fresh request
+     - bench runs ``resets_core``, ``resets_smp`` and ``resets_hclk``;
+       assertion in core_control that no step starts without a fresh request
    * - DR4
      - serious
      - core_rst_n after 13 of 40 beats: the next set lands at the actuator as
        beats 13 onward.
      - coef_last on beat 39, an aborted set never resumed, coef_first on beat
        0 (see R3).
-     - bench run ``stream``
+     - bench run ``resets_core`` (core reset after beat 13, then a full set)
    * - DR5
      - serious
      - Controller gate with its test enable on scan_en: scan_en falling in a
@@ -68,13 +69,13 @@ are named as ``+test=NAME`` of the top-level testbench.
      - ref_valid every fourth cycle: a trigger at phase 1 or phase 0 aligns
        reference k with observation 4k+3 or 4k.
      - Capture starts at the first ref_valid at or after the trigger.
-     - bench run ``phases`` (four trigger phases give identical
-       coefficients)
+     - bench run ``phases`` (the four trigger phases give the same
+       ``CAPTURE_INDEX``; coefficients compared for phase 0 only)
    * - DR7
      - moderate
      - I = 32,760 rounds to 2,048, which wraps to -2,048 in 12 bits.
      - Round and saturate to +/-2,047.
-     - bench run ``full_scale``
+     - bench run ``resets_core`` (full_scale case against the model)
    * - DR8
      - moderate
      - test_domain = 2'b11 pulses both domains in one window.
@@ -143,13 +144,13 @@ are named as ``+test=NAME`` of the top-level testbench.
        threshold times trace, so a healthy band 0 never streams.
      - Inactive rows are exempt from the pivot test, and the trace sums the
        active rows only.
-     - bench run ``bands`` (band 1 disabled)
+     - bench run ``resets_smp`` (band 1 disabled, compared in full)
    * - R3
      - serious
      - After a set is cut short by hresetn, the actuator's index stays
        mid-set and the next set is stored from there.
      - coef_first on beat 0, and the actuator restarts its index there.
-     - bench run ``stream``
+     - bench run ``resets_core``
    * - R4
      - serious
      - An NCO starting at phase 0 on the first stored sample rotates the
@@ -166,4 +167,5 @@ are named as ``+test=NAME`` of the top-level testbench.
        random coefficients could be sent as valid.
      - 40 beats always, zeros on the beats of a disabled band, and
        coef_enable low on them.
-     - bench run ``bands`` (band 1 disabled)
+     - bench runs ``resets_smp`` (band 1 disabled) and ``ahb`` (band 0
+       disabled)

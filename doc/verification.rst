@@ -208,8 +208,9 @@ start phases. scan_clk is held low, and test_mode, scan_en, test_domain and
 scan_in are held at 0. Every input changes at the falling edge of its clock
 and every output is sampled there, so the bench never races the block.
 
-Each run starts with all three resets asserted together for 32 ns, the
-minimum length. An update then follows the timing of the case files
+Each run starts with all three resets asserted together for 32.5 ns, about
+the minimum length. They fall before the first clock edge, so that no flop
+is clocked before the reset has acted. An update then follows the timing of the case files
 (section Case files above). Before the START the bench writes config words
 0 to 9 into the registers, sets ``IRQ_ENABLE`` to 3 and clears
 ``IRQ_STATUS``. When the observation counter does not stand at the case's
@@ -419,10 +420,11 @@ Results
 ~~~~~~~
 
 All eight runs pass on the RTL under ``signoff run --only design,bench``,
-which reports 64 s for the runs, above the 40 s at which gatesim and
-mutants become slow. They also pass in a Verilator build of our own with
+which reports 49 to 65 s for the runs on a shared machine, above the 40 s
+at which gatesim and mutants become slow. They also pass in a Verilator build of our own with
 fakeram models that replace the word on a write and return random data
-while ce_in is 0. ``update_cycles`` is 137,351. The eight runs simulate
+while ce_in is 0, from all-ones and from random start states and with
+other seeds. ``update_cycles`` is 137,351. The eight runs simulate
 993 us in all.
 
 Netlist checks

@@ -192,6 +192,7 @@ module band_extractor (
     .sine_one        (sine_one),
     .sine_two        (sine_two),
     .fraction        (frac_delay),
+    .enable          (state == STREAM),
     .delayed         (delayed)
   );
 
@@ -199,6 +200,7 @@ module band_extractor (
     .clk      (clk),
     .sample   (delayed),
     .phase    (filter_phase),
+    .enable   (state == STREAM),
     .filtered (filtered)
   );
 

@@ -3,6 +3,7 @@ module decimator (
   input  logic        clk,
   input  logic [31:0] sample,    // w(i) as {Q, I}, newest history entry
   input  logic [1:0]  phase,     // position k of sample within its output's four-cycle window
+  input  logic        enable,    // accumulators update only while the extractor streams
   output logic [31:0] filtered   // {Q, I}, valid in the cycle after the window's last accumulation
 );
 
@@ -268,8 +269,10 @@ module decimator (
 
   // MULTIPLY AND ACCUMULATE
   always_ff @(posedge clk) begin
-    accumulator_i <= reduce_rows(accumulate_rows(~pair_a_i_inverted, ~pair_b_i_inverted, tap_phase, accumulator_i));
-    accumulator_q <= reduce_rows(accumulate_rows(~pair_a_q_inverted, ~pair_b_q_inverted, tap_phase, accumulator_q));
+    if (enable) begin
+      accumulator_i <= reduce_rows(accumulate_rows(~pair_a_i_inverted, ~pair_b_i_inverted, tap_phase, accumulator_i));
+      accumulator_q <= reduce_rows(accumulate_rows(~pair_a_q_inverted, ~pair_b_q_inverted, tap_phase, accumulator_q));
+    end
   end
 
   // ROUND AND SATURATE

@@ -96,29 +96,6 @@ module gram_lane (
     return compress(level5[0], level5[1], level5[2]);
   endfunction
 
-  // Brent-Kung adder
-  function automatic logic [39:0] prefix_add(input logic [39:0] x, input logic [39:0] y);
-    logic [39:0] generate_bits;
-    logic [39:0] propagate_bits;
-    generate_bits = x & y;
-    propagate_bits = x ^ y;
-    for (int distance = 1; distance < 40; distance = distance * 2) begin
-      for (int bit_index = 40 - 1; bit_index >= distance; bit_index--) begin
-        if ((bit_index + 1) % (2 * distance) == 0) begin
-          generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - distance]);
-          propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - distance];
-        end
-      end
-    end
-    for (int distance = 32; distance >= 1; distance = distance / 2) begin
-      for (int bit_index = 40 - 1; bit_index >= 2 * distance; bit_index--) begin
-        if ((bit_index + 1) % (2 * distance) == distance) begin
-          generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - distance]);
-        end
-      end
-    end
-    return x ^ y ^ {generate_bits[38:0], 1'b0};
-  endfunction
 
   // OPERAND DECODE
   // Entries 8 to 19 map onto window entries 0 to 11 and entry 20 onto the reference.
@@ -197,8 +174,8 @@ module gram_lane (
   end
 
   always_ff @(posedge clk) begin
-    product_real <= 24'(prefix_add({16'd0, real_rows[0]}, {16'd0, real_rows[1]}));
-    product_imag <= 24'(prefix_add({16'd0, imag_rows[0]}, {16'd0, imag_rows[1]}));
+    product_real <= real_rows[0] + real_rows[1];
+    product_imag <= imag_rows[0] + imag_rows[1];
   end
 
   // CONTROL PIPELINE
@@ -216,6 +193,7 @@ module gram_lane (
   end
 
   // ACCUMULATE
+  // Yosys maps these 40-bit adds to Brent-Kung carry trees, which close the single-cycle loop.
   logic [39:0] real_base;
   logic [39:0] imag_base;
 
@@ -224,8 +202,8 @@ module gram_lane (
 
   always_ff @(posedge clk) begin
     if (accumulate_stage[2]) begin
-      sum_real <= prefix_add(real_base, {{16{product_real[23]}}, product_real});
-      sum_imag <= prefix_add(imag_base, {{16{product_imag[23]}}, product_imag});
+      sum_real <= real_base + {{16{product_real[23]}}, product_real};
+      sum_imag <= imag_base + {{16{product_imag[23]}}, product_imag};
     end
   end
 

@@ -9,6 +9,7 @@ module mixer (
   input  logic [7:0]  sine_one,
   input  logic [7:0]  sine_two,
   input  logic [3:0]  fraction,  // mu
+  input  logic        enable,    // products update only while the extractor streams
   output logic [31:0] delayed    // w(i) as {Q, I}, three cycles after c(i)
 );
 
@@ -237,8 +238,10 @@ module mixer (
     sine_q   = product_rows(sample[31:16], sine_negative, sine_one, sine_two);
     cosine_q = product_rows(sample[31:16], cosine_negative, cosine_one, cosine_two);
     sine_i   = product_rows(sample[15:0], ~sine_negative, sine_one, sine_two);
-    product_sum_i <= reduce_rows({constant_row(cosine_negative[7], sine_negative[7]), sine_q, cosine_i});
-    product_sum_q <= reduce_rows({constant_row(cosine_negative[7], ~sine_negative[7]), sine_i, cosine_q});
+    if (enable) begin
+      product_sum_i <= reduce_rows({constant_row(cosine_negative[7], sine_negative[7]), sine_q, cosine_i});
+      product_sum_q <= reduce_rows({constant_row(cosine_negative[7], ~sine_negative[7]), sine_i, cosine_q});
+    end
   end
 
   // ROUND AND SATURATE
