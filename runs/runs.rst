@@ -1,0 +1,31 @@
+Runs
+====
+
+One row per run that reached a stage. Slack figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV derates and the setup uncertainty of each
+clock, on the functional mode unless the record says otherwise. Figures that
+rest on the fake SRAM macros' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 001
+     - b00a547
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 6,577 (cells), 19,685 with macros
+     - 001_trial_synthesis.rst
