@@ -51,7 +51,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -93,7 +93,8 @@
       "+test=resets_core",
       "+test=resets_smp",
       "+test=resets_hclk",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=test_modes"
     ]
   },
   "spec": "doc/plan.rst",

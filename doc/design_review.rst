@@ -80,7 +80,8 @@ are named as ``+test=NAME`` of the top-level testbench.
      - moderate
      - test_domain = 2'b11 pulses both domains in one window.
      - 2'b11 selects neither controller.
-     - controller netlist simulation with test_domain = 2'b11
+     - controller netlist simulation with test_domain = 2'b11; bench run
+       ``test_modes`` (no core_clk pulse with 2'b11)
    * - DR9
      - moderate
      - test_mode changing while hclk runs gives a runt pulse through the

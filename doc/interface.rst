@@ -415,3 +415,14 @@ those pulses clear any flop that it upset. scan_en must change only while
 scan_clk is low. In capture mode the clock controller of the
 domain chosen by test_domain passes exactly two functional-frequency pulses
 after scan_en falls. test_domain = 2'b11 or 2'b00 passes none.
+test_domain must change only while scan_en is 1 or while all three resets
+are asserted.
+
+In capture mode the hclk domain runs on scan_clk, and the AHB slave and the
+registers answer as in functional operation, one hclk cycle for each scan_clk
+pulse. The core and sample domains advance only by their pulse pairs. A
+memory-window read therefore waits as long as the core domain gets no pulse,
+and it is never answered while test_domain leaves the core_clk controller
+closed. A window read that starts after the core domain has had four pulse
+pairs since the resets ended is answered with the stored word, and each
+further window moves it on by two core cycles.

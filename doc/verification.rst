@@ -196,17 +196,28 @@ helper modules sit beside it: ``ahb_master`` issues single AHB-Lite
 transfers, ``sample_source`` plays a case's observation and reference
 streams from ``tests/cases/``, and ``coef_sink`` drives coef_ready and checks
 every beat. A run is chosen by ``+test=NAME`` and ``+seed=N`` (default 1,
-which seeds the random delays and the back-pressure). It ends with
-``BENCH PASS``, or with ``BENCH FAIL`` and the number of errors. A run stops
-after 20 errors, and a watchdog stops it after 2 ms of simulated time.
+which seeds the random delays, the back-pressure and the idle bus). It ends
+with ``BENCH PASS``, or with ``BENCH FAIL`` and the number of errors. A run
+stops after 20 errors, and a watchdog stops it after 2 ms of simulated time.
 
 Stimulus
 ~~~~~~~~
 
 The three functional clocks run at their nominal periods from unrelated
-start phases. scan_clk is held low, and test_mode, scan_en, test_domain and
-scan_in are held at 0. Every input changes at the falling edge of its clock
-and every output is sampled there, so the bench never races the block.
+start phases. Outside the run ``test_modes``, scan_clk is held low and
+test_mode, scan_en and test_domain are held at 0. scan_in is always 0. Every
+input changes at the falling edge of its clock and every output is sampled
+there, so the bench never races the block.
+
+Between its transfers the AHB master drives IDLE with random hsel, haddr,
+hwrite and hsize, and hwdata is random outside the data phase of a write. A
+slave that takes an address or write data where AHB leaves them undefined
+therefore fails the register checks.
+
+Where a run asks for it, core_clk runs at 100 MHz from reference pair 1,010
+to 1,025 of a capture. Both FIFOs then fill by 10 to 30 of their 64 words,
+and the last reference words reach the capture writer in consecutive core
+cycles.
 
 Each run starts with all three resets asserted together for 32.5 ns, about
 the minimum length. They fall before the first clock edge, so that no flop
@@ -265,6 +276,10 @@ follows, and a different reading changes only the bound named here.
      - change no register
    * - ``CAPTURE_INDEX`` after an overflow or an abort after the capture
      - holds G0 of that capture
+   * - window read in capture mode with test_domain 01
+     - answered within 400 windows, the master's limit of wait states
+   * - window read in capture mode with test_domain 10, 11 or 00
+     - still unanswered after 24 windows
 
 Runs
 ~~~~
@@ -294,9 +309,10 @@ entries 230 to 249 of both solve RAMs through the window after the reset.
      - 145 us
    * - ``phases``
      - phase0 to phase3 and trigger_later up to their capture. phase0 gets
-       extra triggers before the START and right after it, and phase3 a
-       second trigger 5 cycles after the first. A FIFO overflow follows,
-       with core_clk at 125 MHz.
+       extra triggers before the START and right after it, phase2 the slow
+       core_clk at the end of its capture, and phase3 a second trigger 5
+       cycles after the first. A FIFO overflow follows, with core_clk at
+       125 MHz.
      - 29 us
    * - ``bands``
      - band1_silent, a full update
@@ -312,23 +328,33 @@ entries 230 to 249 of both solve RAMs through the window after the reset.
    * - ``resets_smp``
      - resets of minimum length swept over a window read and over the
        START, capture request and arm handshakes. smp_rst_n then hits the
-       capture, extract and Gram steps of band1_disabled, and the last
-       update started runs to its end and is compared in full.
-     - 145 us
+       capture, Gram and extract steps of band1_disabled, in this order.
+       The update started right after the reset in the extract step runs
+       to its end, with the slow core_clk at the end of its capture, and is
+       compared in full.
+     - 146 us
    * - ``resets_hclk``
      - hresetn in the capture, extract, Gram and solve steps of
        band0_disabled. Each is followed by a write in the first hclk cycle
        and an update with no band.
      - 85 us
    * - ``ahb``
-     - register access, every response of the interface table and the
-       interrupt. band0_disabled runs with window reads in every step,
-       START while busy, every configuration register rewritten and
-       coef_ready low in the stream step, and ABORT cuts it after beat 13.
+     - register access with a walking one and a walking zero in every
+       writable bit and a distinct value in every register, every response
+       of the interface table and the interrupt. band0_disabled runs with
+       window reads in every step, START while busy, every configuration
+       register rewritten and coef_ready low in the stream step, and ABORT
+       cuts it after beat 13.
        The next update runs up to its capture with the rewritten
        ``DELAY_COARSE``. ABORT in the capture step and core_rst_n and
        hresetn while idle follow.
-     - 98 us
+     - 105 us
+   * - ``test_modes``
+     - capture mode, entered and left under reset. The registers and an
+       update with no band work on scan_clk alone. A window read with
+       test_domain 10, 11 and 00 must stay unanswered, and with test_domain
+       01 it must return the words read before in functional mode.
+     - 7 us
 
 In a reset sweep the reset starts 0 to 40 ns after the write to
 ``CONTROL`` completes, or 0 to 31 ns after the address phase of a window
@@ -345,6 +371,16 @@ start. After core_rst_n or smp_rst_n the START is written in the first
 hclk cycle after the release. While core_rst_n is asserted a window read
 must get ERROR. While hresetn is asserted a write of ``DELAY_COARSE`` and a
 read of ID must be ignored.
+
+In ``test_modes`` the bench acts as the tester and clocks its AHB master
+from scan_clk while test_mode is 1, as the hclk tree does. test_mode rises
+40 ns into a reset of all three domains, 12 scan_clk pulses follow, and the
+resets are released with scan_clk low. test_domain changes only while the
+resets are asserted. scan_clk has a 10 ns period, and a capture window
+holds scan_en high for 12 ns and low for 12 ns and then gives one scan_clk
+pulse. The bench never pulses scan_clk while scan_en is 1, because the scan
+flops of the stitched netlist would shift there. Every window read starts
+after four windows.
 
 Throughput
 ~~~~~~~~~~
@@ -375,6 +411,8 @@ Coverage of the design review
      - ``phases``; every run checks ``CAPTURE_INDEX``
    * - DR7
      - ``resets_core`` (full_scale against the model)
+   * - DR8
+     - ``test_modes`` (test_domain 11 and 00 leave the core without pulses)
    * - DR15
      - ``ahb``
    * - R1
@@ -383,8 +421,8 @@ Coverage of the design review
      - ``resets_smp`` (band1_disabled, full solve RAM 0),
        ``resets_core`` and ``ahb`` (band0_disabled)
 
-DR5, DR8 and DR9 concern test mode and are covered by the netlist checks
-below.
+DR5 and DR9 concern the clock trees in test mode and are covered by the
+netlist checks below, which also cover DR8.
 
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
@@ -399,7 +437,10 @@ by the bench:
   step,
 * a full set after a set cut by hresetn or ABORT, and a full set under
   back-pressure that is compared with the model,
-* test mode, scan and the clock controllers.
+* shift mode and scan. A run that pulses scan_clk while scan_en is 1 would
+  shift the chains of the stitched netlist, which the RTL lacks, so the
+  gate-level runs of the same bench would fail. The controllers' pulse pairs
+  are checked only for the core_clk domain, through window reads.
 
 Faulty inputs
 ~~~~~~~~~~~~~
@@ -416,16 +457,94 @@ repository, and failed each time with the expected message:
   flipped in hrdata, coef_ready seen high by the block while the bench held
   it low, and the trigger delayed by 3 cycles.
 
+The checks added for the mutation run (section Mutation score below) were
+each seen to fail on the mutant that they target.
+
+Mutation score
+~~~~~~~~~~~~~~
+
+``signoff run signoff/oeq.toml --only bench,mutants`` draws 30 mutants over
+all modules and 20 more in control logic. The nine runs catch 26 of the 30
+(87%, bar 85%) and 15 of the 20 (75%, bar 70%). These checks were added for
+survivors of the same draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run
+     - mutant that it catches
+   * - random address and data on the idle bus
+     - ``ahb``, ``test_modes``
+     - a BAND1_OFFSET write that lands only while the bus still holds its
+       address after the data phase
+   * - window read unanswered while the core_clk controller is closed
+     - ``test_modes``
+     - a pulse window that keeps opening after its two pulses
+   * - core_clk slowed at the end of a capture
+     - ``phases``, ``resets_smp``
+     - a reference count that misses its last word when two words arrive in
+       consecutive cycles, so the capture never ends
+   * - the smp_rst_n chain ends in the extract step
+     - ``resets_smp``
+     - an extract abort that never reaches the extractor, whose reads then
+       corrupt the next capture
+
+The survivors change nothing that the interface notes define at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - reason
+   * - solver, read-after-write check on the target address stuck at 0
+     - The schedule depends on the number of active rows alone, and both
+       schedules, 16 and 20 rows, give exact results without the check.
+   * - clock_mux, scan_en select of the smp_clk controller stuck at 0
+     - It acts only while scan_clk pulses with scan_en at 1. The stitched
+       netlist shifts its chains there, so no run of this bench can check
+       functional behaviour in shift mode. The scan shift netlist check
+       covers the smp_clk root in shift.
+   * - cdc_fifo, reference FIFO storage written during its write reset
+     - Such a word goes to the address at which the write pointer is held,
+       and the first word after the reset overwrites it before the read side
+       can reach it.
+   * - rsqrt_seed, NaN test stuck at 0 on fraction bit 1
+     - The Gram conversion gives finite values and every NaN that the FMA
+       returns is 0x7FC00000, so no NaN with fraction bit 1 alone reaches
+       the seed.
+   * - core_control, step configuration copied in every cycle (fine delay
+       and band enable, two mutants)
+     - The sequencer holds the configuration while the request is high.
+       After an abort it changes only with the next START, one hclk cycle
+       or more later, when the aborted engine has stopped.
+   * - core_control, stream step missing from the solve RAM busy term
+     - The stream owns both solve RAMs until its request has fallen, so the
+       core sees that fall before any later window request, and the stream
+       stops reading at once.
+   * - solver, start condition of the trace address inverted
+     - The trace address is cleared in every idle cycle without start, and
+       start never comes in the first idle cycle after a reset, an abort or
+       the end of a solve.
+   * - solver, slot counters set to 1 instead of 0 at reset and abort
+     - They count down to 0 in the next cycle, several cycles before any
+       new solve can start.
+
 Results
 ~~~~~~~
 
-All eight runs pass on the RTL under ``signoff run --only design,bench``,
-which reports 49 to 65 s for the runs on a shared machine, above the 40 s
-at which gatesim and mutants become slow. They also pass in a Verilator build of our own with
-fakeram models that replace the word on a write and return random data
-while ce_in is 0, from all-ones and from random start states and with
-other seeds. ``update_cycles`` is 137,351. The eight runs simulate
-993 us in all.
+All nine runs pass on the RTL under ``signoff run --only bench,mutants``,
+which reports 35.8 s for the runs on a shared machine with a load of 5 to 7.
+A serial repeat under the same load took 34.4 s, and there the old and the
+new bench took the same time for ``resets_core``. The runs added 15 us of
+simulated time, and the eight earlier runs took 28.3 s in the previous
+measurement. ``update_cycles`` is 137,351. The nine runs simulate 1,008 us
+in all. ``test_modes``, ``ahb`` and ``phases`` also pass from all-ones and
+from random start states and with seed 3. All nine runs pass on the
+synthesized netlist ``build/oeq/1_synth.v`` from all-ones, built with the
+flattening and the cell models of signoff's gatesim, and ``test_modes``
+also from two random starts. The final netlist was not simulated, because
+the layout is not finished.
 
 Netlist checks
 --------------
