@@ -1,0 +1,127 @@
+include flow/settings.mk
+
+BUILD_DIR = build/$(DESIGN)
+FLOW_DIR  = flow
+LIB_DIR   = $(BUILD_DIR)/lib
+STAGE     = bash $(FLOW_DIR)/run_stage.sh
+OPENROAD  = openroad -no_init -no_splash -exit -threads $(THREADS)
+PYTHON   ?= python3
+
+export BUILD_DIR FLOW_DIR LIB_DIR PLATFORM_DIR DESIGN DESIGN_JSON THREADS
+export $(synth_SETTINGS) $(floorplan_SETTINGS) $(pdn_SETTINGS) $(place_SETTINGS)
+export TMPDIR = /tmp
+
+settings = $(foreach name,$($(1)_SETTINGS),$(name)=$($(name)))
+rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+PLATFORM_TCL = $(FLOW_DIR)/platform.tcl
+CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: all libs synth floorplan pdn place image ci ci-flow check-floorplan check-floorplan-fails check-sdc \
+        check-sdc-fails check-layout check-layout-fails early clean
+
+all: place
+
+# LIBRARIES
+# Run-time copies of the kit's compressed Liberty files, for ABC.
+libs: $(LIB_DIR)/.done
+
+$(LIB_DIR)/.done:
+	mkdir -p $(LIB_DIR)
+	for file in $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_nldm_2*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) zcat $$file > $(LIB_DIR)/$$name ;; *) cp $$file $(LIB_DIR)/$$name ;; esac; \
+	done
+	touch $@
+
+# STAGES
+synth: libs
+	@STAGE_SETTINGS="$(call settings,synth)" $(STAGE) synth $(BUILD_DIR)/1_synth.v \
+	  $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/cells/clock_gate.v $(FLOW_DIR)/cells/clock_mux.v $(DESIGN_JSON) $(rtl_files) \
+	  -- yosys -c $(FLOW_DIR)/synth.tcl
+
+floorplan: synth
+	@STAGE_SETTINGS="$(call settings,floorplan)" $(STAGE) floorplan $(BUILD_DIR)/2_floorplan.odb \
+	  $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan.tcl $(PLATFORM_TCL) \
+	  $(BUILD_DIR)/1_synth.v \
+	  -- $(OPENROAD) $(FLOW_DIR)/floorplan.tcl
+
+pdn: floorplan
+	@STAGE_SETTINGS="$(call settings,pdn)" $(STAGE) pdn $(BUILD_DIR)/3_pdn.odb \
+	  $(FLOW_DIR)/pdn.tcl $(PLATFORM_TCL) $(BUILD_DIR)/2_floorplan.odb \
+	  -- $(OPENROAD) $(FLOW_DIR)/pdn.tcl
+
+place: pdn
+	@STAGE_SETTINGS="$(call settings,place)" $(STAGE) place $(BUILD_DIR)/4_place.odb \
+	  $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(BUILD_DIR)/3_pdn.odb \
+	  -- $(OPENROAD) $(FLOW_DIR)/place.tcl
+
+# CHECKS
+check-floorplan: place
+	$(OPENROAD) $(FLOW_DIR)/checks/floorplan_check.tcl
+
+# The check must reject a layout with one coefficient pin moved to the south edge.
+check-floorplan-fails: place
+	@mkdir -p $(BUILD_DIR)/logs
+	@if CHECK_MOVE_PIN="coef_data[40]" $(OPENROAD) $(FLOW_DIR)/checks/floorplan_check.tcl \
+	    > $(BUILD_DIR)/logs/floorplan_check_moved_pin.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a moved pin"; exit 1; \
+	fi; \
+	if ! grep -q "FAIL: coef_data\[40\] on south" $(BUILD_DIR)/logs/floorplan_check_moved_pin.log; then \
+	  echo "FAIL: the floorplan check failed, but not on the moved pin"; tail -n 5 $(BUILD_DIR)/logs/floorplan_check_moved_pin.log; exit 1; \
+	fi; \
+	grep "FAIL: coef_data" $(BUILD_DIR)/logs/floorplan_check_moved_pin.log; echo "floorplan check rejected the moved pin"
+
+# Every mode's SDC: no name that matches nothing, no unconstrained endpoint.
+check-sdc: place
+	@failed=0; \
+	for mode in func shift capture; do \
+	  log=$(BUILD_DIR)/logs/sdc_check_$$mode.log; \
+	  CHECK_MODE=$$mode $(OPENROAD) $(FLOW_DIR)/checks/sdc_check.tcl > $$log 2>&1 || failed=1; \
+	  if sed -n '/^SDC READ BEGIN/,/^SDC READ END/p' $$log | grep -E "\[(WARNING|ERROR) STA-[0-9]+\].*not found"; then \
+	    echo "FAIL: $$mode constraints name objects that do not exist"; failed=1; \
+	  fi; \
+	  grep -E "^(FAIL|$$mode:)" $$log || { echo "FAIL: $$mode check did not finish"; tail -n 5 $$log; failed=1; }; \
+	done; \
+	exit $$failed
+
+# The SDC check must reject the constraints without hclk.
+check-sdc-fails: place
+	@mkdir -p $(BUILD_DIR)/logs
+	@if CHECK_MODE=func CHECK_DELETE_CLOCK=hclk $(OPENROAD) $(FLOW_DIR)/checks/sdc_check.tcl \
+	    > $(BUILD_DIR)/logs/sdc_check_deleted_clock.log 2>&1; then \
+	  echo "FAIL: the SDC check passed the constraints without hclk"; exit 1; \
+	fi; \
+	grep "^FAIL: unconstrained" $(BUILD_DIR)/logs/sdc_check_deleted_clock.log || { echo "FAIL: the SDC check failed for another reason"; exit 1; }; \
+	echo "SDC check rejected the constraints without hclk"
+
+check-layout: place
+	$(OPENROAD) $(FLOW_DIR)/checks/layout_check.tcl
+
+# The layout check must reject a cell taken off VDD.
+check-layout-fails: place
+	@mkdir -p $(BUILD_DIR)/logs
+	@if CHECK_DISCONNECT_SUPPLY=u_core_clock_controller.u_mux.u_cell $(OPENROAD) $(FLOW_DIR)/checks/layout_check.tcl \
+	    > $(BUILD_DIR)/logs/layout_check_open_supply.log 2>&1; then \
+	  echo "FAIL: the layout check passed a cell without VDD"; exit 1; \
+	fi; \
+	grep "^FAIL" $(BUILD_DIR)/logs/layout_check_open_supply.log; echo "layout check rejected the open supply"
+
+early: place
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb
+
+image: place
+	@$(STAGE) image $(BUILD_DIR)/place.png $(FLOW_DIR)/layout_image.py $(BUILD_DIR)/4_place.def \
+	  -- klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/4_place.def \
+	  -rd image_file=$(BUILD_DIR)/place.png -rd width=1500 -rd height=1000
+
+ci-flow: place
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails check-sdc check-sdc-fails \
+	  check-layout check-layout-fails early
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) --no-print-directory ci-flow
+
+clean:
+	rm -rf $(BUILD_DIR)

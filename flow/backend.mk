@@ -1,0 +1,104 @@
+# CLOCK TREE
+# LVT buffers, sized for slew at the slow corner. The tree's wires are estimated on M5.
+CTS_BUFFERS             = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_BUFFER         = BUFx24_ASAP7_75t_L
+CTS_CLUSTER_SIZE        = 20
+CTS_CLUSTER_DIAMETER    = 30
+CTS_WIRE_LAYER          = M5
+CTS_APPLY_NDR           = none
+HOLD_SLACK_MARGIN       = 15
+HOLD_MAX_BUFFER_PERCENT = 30
+cts_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
+               HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN
+
+# ROUTING
+# Signals on M2 to M7, M8 and M9 for power alone. A global route with more
+# overflowing gcells than the limit stops the stage ahead of detailed routing.
+ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+ROUTE_OVERFLOW_LIMIT   = 200
+ROUTE_END_ITERATION    = 64
+ROUTE_DRC_ROUNDS       = 2
+route_SETTINGS = ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION ROUTE_DRC_ROUNDS \
+                 HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN CTS_WIRE_LAYER
+
+# ECO
+eco_SETTINGS = HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN ROUTE_END_ITERATION
+
+# FINISH
+# Filler only: decap cells placed after routing can break spacing to the wires.
+# The SRAM and register file views have no layout, so their cells stay empty in the GDS.
+FILL_CELLS      = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
+FINISH_SOURCE  ?= route
+finish_SETTINGS = FILL_CELLS FINISH_SOURCE
+
+# HANDOFF
+HANDOFF_CORNERS = slow fast
+handoff_SETTINGS = HANDOFF_CORNERS
+
+# PLACED DATABASE
+# A frozen copy of the placement can stand in: PLACE_ODB=copy CTS_AFTER= on the command line.
+PLACE_ODB ?= $(BUILD_DIR)/4_place.odb
+CTS_AFTER ?= place
+
+ROUTED_ODB   = $(BUILD_DIR)/$(if $(filter eco,$(FINISH_SOURCE)),5_3_eco,5_2_route).odb
+HANDOFF_DIR  = $(BUILD_DIR)/handoff
+KLAYOUT_TECH = $(BUILD_DIR)/klayout.lyt
+STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+export PLACE_ODB ROUTED_ODB HANDOFF_DIR
+export $(cts_SETTINGS) $(route_SETTINGS) $(eco_SETTINGS) $(finish_SETTINGS) $(handoff_SETTINGS)
+
+.PHONY: cts route eco finish gds handoff final-image
+
+# STAGES
+cts: $(CTS_AFTER)
+	@STAGE_SETTINGS="$(call settings,cts)" $(STAGE) cts $(BUILD_DIR)/5_1_cts.odb \
+	  $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/reports.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(PLACE_ODB) \
+	  -- $(OPENROAD) $(FLOW_DIR)/cts.tcl
+
+route: cts
+	@STAGE_SETTINGS="$(call settings,route)" $(STAGE) route $(BUILD_DIR)/5_2_route.odb \
+	  $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(BUILD_DIR)/5_1_cts.odb \
+	  -- $(OPENROAD) $(FLOW_DIR)/route.tcl
+
+# Optional: repairs the last timing misses on the routed database. Use it with FINISH_SOURCE=eco.
+eco: route
+	@STAGE_SETTINGS="$(call settings,eco)" $(STAGE) eco $(BUILD_DIR)/5_3_eco.odb \
+	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
+	  $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef \
+	  -- $(OPENROAD) $(FLOW_DIR)/eco.tcl
+
+# The technology file names its LEFs relative to the DEF's folder, or the vias are lost.
+finish: $(FINISH_SOURCE)
+	@STAGE_SETTINGS="$(call settings,finish)" $(STAGE) finish $(BUILD_DIR)/6_final.odb \
+	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(ROUTED_ODB) \
+	  -- $(OPENROAD) $(FLOW_DIR)/finish.tcl
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(KLAYOUT_TECH) --reference-dir $(BUILD_DIR) --lef-files $(STREAM_LEFS)
+	@GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" STAGE_SETTINGS="GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)" \
+	  $(STAGE) gds $(BUILD_DIR)/6_final.gds \
+	  $(KLAYOUT_TECH) $(BUILD_DIR)/6_final.def $(STREAM_GDS) \
+	  -- klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file= -rd layer_map= -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd out_file=$(BUILD_DIR)/6_final.gds -r $(FLOW_HOME)/util/def2stream.py
+
+gds: finish
+
+# Liberty and SPEF come from one session a corner, with only that corner loaded.
+handoff: $(foreach corner,$(HANDOFF_CORNERS),handoff-$(corner))
+	cp $(CONSTRAINTS) $(HANDOFF_DIR)/
+
+handoff-%: finish
+	@mkdir -p $(HANDOFF_DIR)
+	@HANDOFF_CORNER=$* STAGE_SETTINGS="$(call settings,handoff)" $(STAGE) handoff_$* $(HANDOFF_DIR)/$(DESIGN)_$*.lib \
+	  $(FLOW_DIR)/handoff.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(BUILD_DIR)/6_final.odb \
+	  -- $(OPENROAD) $(FLOW_DIR)/handoff.tcl
+
+final-image: finish
+	@$(STAGE) final_image $(BUILD_DIR)/final.png $(FLOW_DIR)/layout_image.py $(BUILD_DIR)/6_final.def \
+	  -- klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd image_file=$(BUILD_DIR)/final.png -rd width=900 -rd height=600
