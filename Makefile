@@ -17,7 +17,7 @@ rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 PLATFORM_TCL = $(FLOW_DIR)/platform.tcl
 CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all libs synth floorplan pdn place image ci ci-flow check-floorplan check-floorplan-fails check-sdc \
+.PHONY: all libs synth floorplan pdn place image ci ci-function ci-model ci-flow check-floorplan check-floorplan-fails check-sdc \
         check-sdc-fails check-layout check-layout-fails early clean
 
 all: place
@@ -119,9 +119,17 @@ ci-flow: place
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails check-sdc check-sdc-fails \
 	  check-layout check-layout-fails early
 
+# CI
+# The function checks and the flow run side by side: signoff takes up to four cores, the flow THREADS.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory ci-model
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+
+ci-model:
+	$(PYTHON) model/test_model.py
 
 clean:
 	rm -rf $(BUILD_DIR)

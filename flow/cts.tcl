@@ -51,6 +51,8 @@ foreach inst [$block getInsts] {
 }
 
 # Each mux gets a root buffer beside it, so that a strong cell drives the trunk.
+# Its type must be missing from the tree's buffer list, or the tree builder takes
+# the net as built already (CTS-0105) and leaves it alone.
 set clock_root_cells {}
 set tree_nets {}
 foreach {mux root_buffer} {
@@ -59,7 +61,7 @@ foreach {mux root_buffer} {
   u_hclk_mux.u_cell u_hclk_root_buffer
 } {
   set mux_inst [$block findInst $mux]
-  set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[[$mux_inst findITerm Y] getNet] getName] \
+  set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_DRIVER) -net [[[$mux_inst findITerm Y] getNet] getName] \
     -location [lmap value [$mux_inst getLocation] {ord::dbu_to_microns $value}] -buffer_name $root_buffer]
   set buffer_inst [$block findInst [get_full_name $buffer]]
   lappend tree_nets [[$buffer_inst findITerm Y] getNet]

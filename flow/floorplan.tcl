@@ -43,6 +43,18 @@ set outline [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $heigh
 initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
+# EDGE ROWS
+# The rails of the bottom row and of the east arm's top row lie half outside the
+# die, where pdngen places no via, so these two rows are removed.
+set notch_x_dbu [ord::microns_to_dbu $notch_x]
+set notch_y_dbu [ord::microns_to_dbu $notch_y]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == 0 || ([$box yMax] == $notch_y_dbu && [$box xMax] > $notch_x_dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+
 set report [open $build_dir/outline.txt w]
 foreach {key value} [list \
     width_um $width height_um $height notch_x_um $notch_x notch_y_um $notch_y \
