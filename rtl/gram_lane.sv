@@ -193,17 +193,17 @@ module gram_lane (
   end
 
   // ACCUMULATE
-  // Yosys maps these 40-bit adds to Brent-Kung carry trees, which close the single-cycle loop.
-  logic [39:0] real_base;
-  logic [39:0] imag_base;
+  // The clear selects after the adder, so the 40-bit carry tree starts straight from the flops.
+  logic [39:0] product_real_wide;
+  logic [39:0] product_imag_wide;
 
-  assign real_base = clear_stage[2] ? 40'd0 : sum_real;
-  assign imag_base = clear_stage[2] ? 40'd0 : sum_imag;
+  assign product_real_wide = {{16{product_real[23]}}, product_real};
+  assign product_imag_wide = {{16{product_imag[23]}}, product_imag};
 
   always_ff @(posedge clk) begin
     if (accumulate_stage[2]) begin
-      sum_real <= real_base + {{16{product_real[23]}}, product_real};
-      sum_imag <= imag_base + {{16{product_imag[23]}}, product_imag};
+      sum_real <= clear_stage[2] ? product_real_wide : sum_real + product_real_wide;
+      sum_imag <= clear_stage[2] ? product_imag_wide : sum_imag + product_imag_wide;
     end
   end
 
