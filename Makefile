@@ -17,7 +17,7 @@ rtl_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 PLATFORM_TCL = $(FLOW_DIR)/platform.tcl
 CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: all libs synth floorplan pdn place image ci ci-function ci-model ci-flow check-floorplan check-floorplan-fails check-sdc \
+.PHONY: all libs synth floorplan pdn place place-report image ci ci-function ci-model ci-flow check-floorplan check-floorplan-fails check-sdc \
         check-sdc-fails check-layout check-layout-fails early clean
 
 all: place
@@ -109,6 +109,10 @@ check-layout-fails: place
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb
+
+# Density map of the placement and the coefficient port paths, for the run records.
+place-report: place
+	$(OPENROAD) $(FLOW_DIR)/checks/place_report.tcl | tee $(BUILD_DIR)/4_place_report.txt
 
 image: place
 	@$(STAGE) image $(BUILD_DIR)/place.png $(FLOW_DIR)/layout_image.py $(BUILD_DIR)/4_place.def \
