@@ -137,3 +137,17 @@ ci-model:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# BACK END
+include flow/backend.mk
+
+# SIGN-OFF
+# The whole flow to GDS and the hand-off views, the sign-off command, and the project's own netlist checks.
+.PHONY: signoff netlist-checks
+signoff: finish handoff
+	$(MAKE) --no-print-directory netlist-checks
+	signoff run signoff/$(DESIGN).toml
+
+netlist-checks: finish
+	$(MAKE) -C tests/netlist all fails SYNTH_NETLIST=$(abspath $(BUILD_DIR))/1_synth.v \
+	  SCAN_NETLIST=$(abspath $(BUILD_DIR))/6_final.v SCAN_CHAINS=$(abspath $(BUILD_DIR))/scan_chains.txt

@@ -29,3 +29,23 @@ rest on the fake SRAM macros' typical-only views are estimates.
      -
      - 6,577 (cells), 19,685 with macros
      - 001_trial_synthesis.rst
+   * - 002a
+     - 6cbfa4c
+     - placement
+     - -35.3
+     - -0.094
+     -
+     -
+     -
+     - not recorded
+     - 002_first_placement.rst
+   * - 002b
+     - 38e94ba
+     - placement
+     - -11.5
+     - -0.039
+     -
+     -
+     -
+     - 20,864 (cells and macros)
+     - 002_first_placement.rst
