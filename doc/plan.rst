@@ -479,7 +479,10 @@ cycle bar of 160,000 is missed. The trial synthesis sets it within 4 to 6.
 The size estimate before that synthesis was about 45,000 cells: 14,000 for
 four lanes, 10,000 for the extractor, 9,000 for the solver, 4,000 for memory
 muxing, 4,000 for the AHB slave, sequencer and crossings, 3,000 for capture
-and 1,000 for the rest.
+and 1,000 for the rest. The trial synthesis at LANES = 4 counted 50,269 cells:
+19,137 for the Gram engine, 11,835 for the extractor, 10,512 for the solver
+and 8,785 for the rest. The planned size is therefore about 50,000 cells,
+and LANES stays at 4, the accepted setting nearest that figure.
 
 Floorplan
 ---------
@@ -487,7 +490,10 @@ Floorplan
 The outline is an L in a 3:2 bounding box of W x H. The actuator's notch is
 the north-east corner, x above 0.6 W and y above 0.55 H, and it carries no
 rows, cells, wires or power straps of ours on any layer. The outline is sized
-for 52% utilization of the L.
+for 52% utilization of the L. At the trial synthesis this gives a bounding box of
+264.870 x 176.580 um on the placement grid, with the notch above x = 158.922
+um and y = 97.200 um. The outline is under 180 um tall, so one pair of
+observation RAMs stands in the east arm.
 
 .. list-table::
    :header-rows: 1
