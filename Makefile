@@ -18,7 +18,7 @@ PLATFORM_TCL = $(FLOW_DIR)/platform.tcl
 CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all libs synth floorplan pdn place place-report image ci ci-function ci-model ci-flow check-floorplan check-floorplan-fails check-sdc \
-        check-sdc-fails check-layout check-layout-fails early clean
+        check-sdc-fails check-layout check-layout-fails check-targets check-targets-fails early clean
 
 all: place
 
@@ -107,6 +107,27 @@ check-layout-fails: place
 	fi; \
 	grep "^FAIL" $(BUILD_DIR)/logs/layout_check_open_supply.log; echo "layout check rejected the open supply"
 
+# Insertion delay, skew, SLVT share, utilization and clock slew of the final layout.
+check-targets: finish
+	@mkdir -p $(BUILD_DIR)/logs
+	@log=$(BUILD_DIR)/logs/targets_check.log; \
+	$(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|INFO) |^(database|parasitics|clock slew limit|targets check):" $$log; \
+	if [ $$status -ne 0 ] || ! grep -q "^targets check: passed" $$log; then \
+	  grep -q "^targets check:" $$log || tail -n 5 $$log; echo "FAIL: targets check, log in $$log"; exit 1; \
+	fi
+
+# The targets check must reject smp_clk, which meets 350 ps, against an insertion limit of 100 ps.
+check-targets-fails: finish
+	@mkdir -p $(BUILD_DIR)/logs
+	@if CHECK_INSERTION_LIMIT_PS=100 $(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl \
+	    > $(BUILD_DIR)/logs/targets_check_low_limit.log 2>&1; then \
+	  echo "FAIL: the targets check passed an insertion limit of 100 ps"; exit 1; \
+	fi; \
+	grep "^FAIL insertion_smp_clk: .* (100 ps)$$" $(BUILD_DIR)/logs/targets_check_low_limit.log || \
+	  { echo "FAIL: the targets check failed for another reason"; tail -n 5 $(BUILD_DIR)/logs/targets_check_low_limit.log; exit 1; }; \
+	echo "targets check rejected the lowered insertion limit"
+
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb
 
@@ -144,9 +165,13 @@ include flow/backend.mk
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, the sign-off command, and the project's own netlist checks.
 .PHONY: signoff netlist-checks
+# Every part runs even when an earlier one fails, and the target fails if any did.
 signoff: finish handoff
-	$(MAKE) --no-print-directory netlist-checks
-	signoff run signoff/$(DESIGN).toml
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml || failed=1; \
+	$(MAKE) --no-print-directory netlist-checks || failed=1; \
+	$(MAKE) --no-print-directory check-targets check-targets-fails || failed=1; \
+	exit $$failed
 
 netlist-checks: finish
 	$(MAKE) -C tests/netlist all fails SYNTH_NETLIST=$(abspath $(BUILD_DIR))/1_synth.v \

@@ -28,9 +28,10 @@ route_SETTINGS = ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION
 eco_SETTINGS = HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN ROUTE_END_ITERATION
 
 # FINISH
-# Filler only: decap cells placed after routing can break spacing to the wires.
+# Filler only, since decap cells placed after routing can break spacing to the
+# wires. Each Vt has its own, as a gap takes the implant of its neighbours.
 # The SRAM and register file views have no layout, so their cells stay empty in the GDS.
-FILL_CELLS      = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+FILL_CELLS      = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
 FINISH_SOURCE  ?= route
 finish_SETTINGS = FILL_CELLS FINISH_SOURCE

@@ -3,9 +3,13 @@ source $::env(FLOW_DIR)/reports.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/5_2_route.odb
+# The SDC measures the mean register arrival for the port budgets, and the
+# registers behind the held root gates are clocked only once time_through_held_gates
+# has run, so the SDC is read twice.
 set ::clock_tree_built 1
 read_sdc constraints/oeq_func.sdc
 time_through_held_gates
+read_sdc constraints/oeq_func.sdc
 set_flow_dont_use
 set_flow_parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

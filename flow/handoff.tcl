@@ -1,4 +1,4 @@
-set corner $::env(HANDOFF_CORNER)
+set handoff_corner $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 set build_dir $::env(BUILD_DIR)
 set design $::env(DESIGN)
@@ -11,7 +11,7 @@ rename define_corners define_all_corners
 proc define_corners {args} {}
 rename read_liberty read_liberty_of_corner
 proc read_liberty {option library_corner file_name} {
-  if {$library_corner eq $::corner} {
+  if {$library_corner eq $::handoff_corner} {
     read_liberty_of_corner $file_name
   }
 }
@@ -20,6 +20,10 @@ rename read_liberty ""
 rename read_liberty_of_corner read_liberty
 rename define_corners ""
 rename define_all_corners define_corners
+set other_process [dict get {slow FF fast SS} $handoff_corner]
+if {[llength [get_libs -quiet *_${other_process}_*]]} {
+  error "handoff: Liberty of the other corner is loaded"
+}
 
 read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
@@ -29,27 +33,31 @@ set block [ord::get_db_block]
 # count the clock port's driving cell into every arc.
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
+# The SDC measures the mean register arrival for the port budgets, and the
+# registers behind the held root gates are clocked only once time_through_held_gates
+# has run, so the SDC is read twice.
 set ::clock_tree_built 1
+read_sdc constraints/oeq_func.sdc
+time_through_held_gates
 read_sdc constraints/oeq_func.sdc
 rename set_driving_cell ""
 rename set_driving_cell_of_sdc set_driving_cell
-time_through_held_gates
 set_flow_parasitics
 
 # PARASITICS
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $handoff_dir/${design}_$corner.spef
-read_spef $handoff_dir/${design}_$corner.spef
+write_spef $handoff_dir/${design}_$handoff_corner.spef
+read_spef $handoff_dir/${design}_$handoff_corner.spef
 
 # TIMING VIEW
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$handoff_corner -cell_name $design $handoff_dir/${design}_$handoff_corner.lib
 
 # ABSTRACT AND NETLIST
 # Written once, from the first corner's session. The abstract's obstructions
 # cover the bounding box, so each is cut to the L here, and the notch stays free
 # on every layer for the actuator above it.
-if {$corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
-  write_verilog -remove_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $handoff_dir/$design.v
+if {$handoff_corner eq [lindex $::env(HANDOFF_CORNERS) 0]} {
+  write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_L] $handoff_dir/$design.v
 
   set abstract $build_dir/${design}_box.lef
   write_abstract_lef -bloat_occupied_layers $abstract

@@ -1,0 +1,272 @@
+# TIMING VIEWS
+# The platform script loads the slow and fast corners. Sign-off holds clock-pin
+# slew to its bar at the typical corner, so a third corner with the TT views is
+# defined here around the platform script's own call.
+rename define_corners define_platform_corners
+proc define_corners {args} {
+  define_platform_corners {*}$args typical
+}
+source $::env(FLOW_DIR)/platform.tcl
+rename define_corners ""
+rename define_platform_corners define_corners
+foreach vt $vt_list {
+  dict for {group date} $lib_dates {
+    read_liberty -corner typical $lib_dir/asap7sc7p5t_${group}_${vt}VT_TT_nldm_$date.lib
+  }
+}
+foreach macro $macro_names {
+  read_liberty -corner typical $platform_dir/lib/NLDM/$macro.lib
+}
+source $::env(FLOW_DIR)/reports.tcl
+
+set build_dir $::env(BUILD_DIR)
+set failures 0
+
+proc fail {name figure limit} {
+  global failures
+  puts "FAIL $name: $figure ($limit)"
+  incr failures
+}
+
+proc judge {name value limit unit figure} {
+  if {$value <= $limit} {
+    puts "PASS $name: $figure"
+  } else {
+    fail $name $figure "$limit $unit"
+  }
+}
+
+# DATABASE
+set odb_file $build_dir/6_final.odb
+if {[info exists ::env(CHECK_ODB)]} {
+  set odb_file $::env(CHECK_ODB)
+}
+if {![file exists $odb_file]} {
+  fail database "$odb_file not found" "a database is needed"
+  exit 1
+}
+read_db $odb_file
+set block [ord::get_db_block]
+puts "database: $odb_file"
+
+# CONSTRAINTS
+# The registers behind the held root gates are clocked only once
+# time_through_held_gates has run, so the SDC is read twice, as in the flow.
+set ::clock_tree_built 1
+read_sdc constraints/oeq_func.sdc
+time_through_held_gates
+read_sdc constraints/oeq_func.sdc
+
+# PARASITICS
+# The flow extracts one SPEF beside the routed database and reads it at every
+# corner. Without it, the wires are estimated as the flow estimates them.
+set_flow_parasitics
+set spef_file [file rootname $odb_file].spef
+set routed 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]]} {
+    set routed 1
+    break
+  }
+}
+if {[file exists $spef_file]} {
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef_file
+  }
+  puts "parasitics: $spef_file at every corner"
+} else {
+  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+  if {$routed} {
+    estimate_parasitics -global_routing
+    puts "parasitics: estimate_parasitics -global_routing (no $spef_file)"
+  } else {
+    estimate_parasitics -placement
+    puts "parasitics: estimate_parasitics -placement (no $spef_file, no global route)"
+  }
+}
+
+# Late rising arrival of a clock at a pin, in ps after the clock's edge at its port.
+proc late_arrival {pin clock corner} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> path_corner path_clock mark]} {
+        continue
+      }
+      if {$path_corner ne $corner || $path_clock ne $clock} {
+        continue
+      }
+      set edge [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+      set arrival [expr {([$path arrival] - $edge) * 1e12}]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+# INSERTION DELAY AND SKEW
+# Sinks are the register and SRAM clock pins below each controller. The
+# controllers' own flops sit ahead of the gate and the clock gates are no sinks.
+set insertion_limit 350.0
+# The check must be seen to fail: a lower limit makes smp_clk miss it.
+if {[info exists ::env(CHECK_INSERTION_LIMIT_PS)]} {
+  set insertion_limit $::env(CHECK_INSERTION_LIMIT_PS)
+  puts "insertion limit set to $insertion_limit ps by CHECK_INSERTION_LIMIT_PS"
+}
+set skew_limit 80.0
+foreach clock {core_clk smp_clk hclk} {
+  set registers [tree_sinks $clock register]
+  set macros [tree_sinks $clock macro]
+  foreach corner {slow fast} {
+    set arrivals {}
+    set missing 0
+    set latest -Inf
+    foreach pin [concat $registers $macros] {
+      set arrival [late_arrival $pin $clock $corner]
+      if {$arrival eq ""} {
+        incr missing
+        continue
+      }
+      if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+      }
+      lappend arrivals $arrival
+    }
+    if {![llength $arrivals] || $missing} {
+      fail skew_${clock}_$corner "$missing of [llength [concat $registers $macros]] clock pins without a propagated arrival" \
+        "every sink must be measured"
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set sinks "[llength $registers] registers, [llength $macros] SRAMs"
+    if {$corner eq "slow"} {
+      set figure [format "%.1f ps at %s (mean %.1f ps, %s)" $latest $latest_pin $mean $sinks]
+      if {$clock eq "hclk"} {
+        puts "INFO insertion_$clock: $figure, no limit"
+      } else {
+        judge insertion_$clock $latest $insertion_limit ps $figure
+      }
+    }
+    set skew [expr {$latest - $earliest}]
+    judge skew_${clock}_$corner $skew $skew_limit ps [format "%.1f ps (%.1f to %.1f ps)" $skew $earliest $latest]
+  }
+}
+
+# CELL MIX AND UTILIZATION
+# Fill does not count, and taps count toward utilization but are no standard cells.
+set standard_cells 0
+set slvt_cells 0
+set used_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getType]
+  if {$type eq "CORE_SPACER"} {
+    continue
+  }
+  set used_area [expr {$used_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock] || $type eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr standard_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set slvt_share [expr {100.0 * $slvt_cells / $standard_cells}]
+judge slvt_share $slvt_share 35 % [format "%.1f%% (%d of %d standard cells)" $slvt_share $slvt_cells $standard_cells]
+
+set points [[$block getDieAreaPolygon] getPoints]
+set doubled_area 0.0
+for {set i 0} {$i < [$points size]} {incr i} {
+  set first [$points get $i]
+  set second [$points get [expr {($i + 1) % [$points size]}]]
+  set doubled_area [expr {$doubled_area + [ord::dbu_to_microns [$first getX]] * [ord::dbu_to_microns [$second getY]]
+    - [ord::dbu_to_microns [$second getX]] * [ord::dbu_to_microns [$first getY]]}]
+}
+set l_area [expr {abs($doubled_area) / 2}]
+set outline [dict create]
+set channel [open $build_dir/outline.txt]
+foreach {key value} [read $channel] {
+  dict set outline $key $value
+}
+close $channel
+set utilization [expr {100.0 * $used_area / $l_area}]
+set floorplan_utilization [expr {100.0 * [dict get $outline utilization]}]
+puts [format "INFO utilization: %.1f%% of the L (%.0f of %.0f um2), %.1f%% at the floorplan, no limit on the growth" \
+  $utilization $used_area $l_area $floorplan_utilization]
+
+# CLOCK SLEW
+# Every pin that the clocks reach, from the ports through the controllers,
+# buffers, gates and muxes to the register and SRAM clock pins.
+proc worst_slew {pins corner} {
+  set scene [sta::find_scene $corner]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set slew [$vertex slew_scenes_string $edge [list $scene] max 0 3]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+set tree_pins {}
+foreach pin [concat [get_pins *] [lmap port [get_ports *] {sta::get_port_pin $port}]] {
+  if {[sta::is_clock $pin]} {
+    lappend tree_pins $pin
+  }
+}
+
+# The SDC's clock-path limit binds at slow and fast. It sets none today, and
+# then the sign-off bar of 60 ps at the typical corner applies.
+set sdc_file [file tempfile sdc_name .sdc]
+close $sdc_file
+write_sdc $sdc_name
+set channel [open $sdc_name]
+set sdc_limits {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_max_transition -clock_path ([0-9.]+)} $line -> value]} {
+    lappend sdc_limits $value
+  }
+}
+close $channel
+file delete $sdc_name
+if {[llength $sdc_limits]} {
+  set slew_limit [expr {double([tcl::mathfunc::min {*}$sdc_limits])}]
+  set slew_corners {slow fast}
+  puts [format "clock slew limit: %.1f ps from the SDC's max_transition, at the slow and fast corners" $slew_limit]
+} else {
+  set slew_limit 60.0
+  set slew_corners {typical}
+  puts "clock slew limit: 60 ps at the typical corner (sign-off bar), the SDC sets no max_transition"
+}
+foreach corner {slow fast typical} {
+  lassign [worst_slew $tree_pins $corner] slew pin
+  set figure [format "%.1f ps at %s (%d clock pins)" $slew $pin [llength $tree_pins]]
+  if {![llength $tree_pins]} {
+    fail clock_slew_$corner "no clock pins found" "a built tree is needed"
+  } elseif {$corner in $slew_corners} {
+    judge clock_slew_$corner $slew $slew_limit ps $figure
+  } else {
+    puts "INFO clock_slew_$corner: $figure, no limit at this corner"
+  }
+}
+
+if {$failures} {
+  puts "targets check: $failures failures"
+  exit 1
+}
+puts "targets check: passed"
