@@ -49,3 +49,13 @@ rest on the fake SRAM macros' typical-only views are estimates.
      -
      - 20,864 (cells and macros)
      - 002_first_placement.rst
+   * - 003
+     - b00a547 (RTL), 4906628 (scripts)
+     - routed, GDS, full sign-off
+     - +11.3 (func, flow's extraction)
+     - 0
+     - +1.7 (FF, func)
+     - 0 gcells
+     - 0 router markers
+     - 22,207 (cells and macros)
+     - 003_first_routed_run.rst

@@ -37,3 +37,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in and stitched by placement after synthesis"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join scan chains where they pass from one clock domain to the next"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave treats NONSEQ and SEQ alike, so only htrans[1] tells a transfer from IDLE and BUSY"
