@@ -11,29 +11,32 @@ SRAM macros, with an L-shaped outline around the actuator's notch.
 ![placed layout](doc/images/oeq_layout.png)
 
 **Status: not signed off.** The RTL passes its testbench, coverage and
-mutant bars, and the flow places the full design on the L floorplan within
-12 ps of the 941 ps core period at the slow corner. The clock tree, routing,
-GDS and the full sign-off run are in progress (`flow/backend.mk`), so every
-check that needs the routed layout is still open. The open items stand in
-`signoff/pending` and below.
+mutant bars. The first routed layout (runs/003) was built from an earlier
+placement of the RTL at commit b00a547 and meets setup and hold in the
+functional mode at every corner, but the full sign-off run on it fails on
+shift-mode hold, slew, IR drop, a cut VSS rail in the bottom row, two
+unstitched scan inputs, the unlisted crossings and, because the layout is
+older than the RTL, equivalence. Each miss stands in `signoff/pending` with
+its figure. RTL freeze is not declared yet.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
 | update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, commit 38e94ba |
-| setup WNS at SS, core_clk | 0 ps | -11.5 ps at placement, ideal clocks | runs/002, 38e94ba |
-| setup WNS at SS, smp_clk and hclk | 0 ps | +300 ps and +725 ps at placement | runs/002, 38e94ba |
-| setup WNS at SS, core_clk, after the first clock tree | 0 ps | -0.9 ps (estimate, not from a committed run) | backend work in progress |
-| hold at SS and FF | 0 ps | +30 ps and +5.6 ps after the first clock tree (estimate, as above) | backend work in progress |
-| insertion delay, core_clk / smp_clk | 350 ps | 397 / 253 ps maximum after the first clock tree (open) | backend work in progress |
-| skew per domain | 80 ps | 62 ps core_clk, 47 ps smp_clk, 43 ps hclk after the first clock tree | backend work in progress |
-| SLVT share of cells | 35% | 8.2% at synthesis | synthesis at 38e94ba |
-| static IR drop per rail | 2.5% | not measured yet | |
-| utilization of the L | 52% | 52.0% at the floorplan, 54.4% placed | runs/002 |
+| setup WNS at SS, func, core_clk | 0 ps | -11.5 ps placed (38e94ba); +11.3 ps routed (b00a547 layout) | runs/002, runs/003 |
+| setup at SS, func, smp_clk and hclk | 0 ps | +280 ps and +646 ps routed | runs/003 |
+| hold, func, SS and FF | 0 ps | +29.1 ps and +1.7 ps routed; sign-off slack passes func at SS, TT, FF | runs/003 |
+| setup and hold, shift and capture | 0 ps | hold -128 ps (shift, 183 endpoints), setup -72 ps (core_rst_n path) | runs/003 |
+| insertion delay, core_clk / smp_clk | 350 ps | 408.2 / 253.2 ps maximum | runs/003, `make check-targets` |
+| skew per domain | 80 ps | core_clk 78.7 ps (SS), 82.9 ps (FF); smp_clk 47.7; hclk 46.9 | runs/003 |
+| SLVT share of cells | 35% | 6.3% | runs/003 |
+| static IR drop per rail | 2.5% | VDD 3.53%; VSS not computed (cut rail) | runs/003 |
+| utilization of the L | 52% at the floorplan | 52.0% floorplan, 57.9% routed | runs/002, runs/003 |
 | standard cells, LANES = 4 | about 50,000 | 50,269 at synthesis | runs/001 |
-| testbench coverage, lines and branches | 90% | passed (signoff coverage) | `make ci`, 6cbfa4c |
-| mutants caught, all / control | 85% / 70% | 87% / 75% | `make ci`, 6cbfa4c |
+| testbench coverage, lines and branches | 90% | passed | `make ci`, 0cb0b1d |
+| mutants caught, all / control | 85% / 70% | 87% / 75% | `make ci`, 0cb0b1d |
+| routing markers, LVS | none | 0 markers; lvs passes | runs/003 |
 
 Figures that rest on the fake SRAM macros' typical-only timing views are
 estimates. The bounding box of the L is 264.870 x 176.580 um on the placement
