@@ -81,7 +81,18 @@ Diagnosis and next fixes
   from the drafts in ``build/so_full/crossings/unlisted.toml``.
 * core_clk insertion (408 ps) and fast-corner skew (82.9 ps) stay open.
 
-Not run or not judged here: the record and faults checks, and the checks
-that ended after this record was written (drc, rtl, clocks, antenna,
-exceptions, constrained, sdc, goals); their verdicts are in
-``build/so_full/report.json`` of that run and are not quoted.
+The remaining checks of the same run:
+
+* sdc, exceptions and goals pass; frozen, antenna, rebuilt, levels and
+  faults are not applicable.
+* drc fails on 102 V1 corner-to-corner spacing markers (rule V1.S.3).
+* clocks fails because the controllers' 5 window flops sit on the raw clock
+  ports with no tree between, and one register clock pin has 78.3 ps of slew
+  at the typical corner (limit 60 ps).
+* constrained fails on the two undriven SI pins.
+* rtl fails on 1,697 registers and 34 macro inputs, for the same reason as
+  equiv: the layout is older than the RTL.
+* record has no row in ``runs/signoff.csv``, since no run on a current
+  layout has been recorded.
+
+The verdict was SIGNOFF FAIL with 17 checks passed.
