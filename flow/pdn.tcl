@@ -10,10 +10,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Rails on M1, vertical M5 and M7, horizontal M6, and M8 and M9 for power alone.
-# The block's supply pins are its M9 straps.
+# Rails on M1 and M2, vertical M5 and M7, horizontal M6, and M8 and M9 for power alone.
+# The block's supply pins are its M9 straps. The M2 rails double the rails'
+# conductance, since the worst static drop of the first routed layout lay on M1
+# at the ends of the row pieces beside the macros.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch $::env(PDN_M7_PITCH) -offset 1.0
@@ -21,7 +24,8 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch $::env(PDN_M8
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch $::env(PDN_M9_PITCH) -offset 2.0
 
 # Default via arrays break V6 and V8 spacing, so their cut pitches are set.
-add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
