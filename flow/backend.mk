@@ -1,18 +1,28 @@
+# The back-end stages run on 8 threads. Their results repeat only at a fixed count.
+BACKEND_THREADS  = 8
+OPENROAD_BACKEND = openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
+
 # CLOCK TREE
-# SLVT buffers, sized for slew at the slow corner, and an LVT driver after each
-# root mux. They took 30 ps of insertion delay off an LVT tree. The tree's wires
-# are estimated on M5.
-CTS_BUFFERS             = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-CTS_ROOT_BUFFER         = BUFx24_ASAP7_75t_SL
-CTS_ROOT_DRIVER         = BUFx24_ASAP7_75t_L
-CTS_CLUSTER_SIZE        = 12
-CTS_CLUSTER_DIAMETER    = 20
+# SLVT buffers, with an SLVT driver after each root mux and at each clock port.
+# Against an LVT driver and BUFx24 levels they took 38 ps off the core_clk
+# insertion at the first clock tree. Leaf clusters of 30 flops within 45 um
+# keep the leaf slew near 25 ps at the slow corner. The tree's wires are
+# estimated on M5.
+CTS_BUFFERS             = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+CTS_ROOT_BUFFER         = BUFx16f_ASAP7_75t_SL
+CTS_ROOT_DRIVER         = BUFx24_ASAP7_75t_SL
+CTS_CLOCK_GATE          = ICGx2_ASAP7_75t_SL
+CTS_CLUSTER_SIZE        = 30
+CTS_CLUSTER_DIAMETER    = 45
 CTS_WIRE_LAYER          = M5
 CTS_APPLY_NDR           = none
 HOLD_SLACK_MARGIN       = 15
 HOLD_MAX_BUFFER_PERCENT = 30
-cts_SETTINGS = CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_DRIVER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
+cts_SETTINGS = BACKEND_THREADS CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_DRIVER CTS_CLOCK_GATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
                HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN
+
+# SHIFT MODE
+shift_SETTINGS = BACKEND_THREADS HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SETUP_SLACK_MARGIN CTS_WIRE_LAYER
 
 # ROUTING
 # Signals on M2 to M7, M8 and M9 for power alone. A global route with more
@@ -21,11 +31,11 @@ ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 ROUTE_OVERFLOW_LIMIT   = 200
 ROUTE_END_ITERATION    = 64
 ROUTE_DRC_ROUNDS       = 2
-route_SETTINGS = ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION ROUTE_DRC_ROUNDS \
+route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION ROUTE_DRC_ROUNDS \
                  HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN CTS_WIRE_LAYER
 
 # ECO
-eco_SETTINGS = HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN ROUTE_END_ITERATION
+eco_SETTINGS = BACKEND_THREADS HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN ROUTE_END_ITERATION
 
 # FINISH
 # Filler only, since decap cells placed after routing can break spacing to the
@@ -33,8 +43,8 @@ eco_SETTINGS = HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAY
 # The SRAM and register file views have no layout, so their cells stay empty in the GDS.
 FILL_CELLS      = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
-FINISH_SOURCE  ?= route
-finish_SETTINGS = FILL_CELLS FINISH_SOURCE
+FINISH_SOURCE  ?= eco
+finish_SETTINGS = BACKEND_THREADS FILL_CELLS FINISH_SOURCE
 
 # HANDOFF
 HANDOFF_CORNERS = slow fast
@@ -54,33 +64,42 @@ STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export PLACE_ODB ROUTED_ODB HANDOFF_DIR
-export $(cts_SETTINGS) $(route_SETTINGS) $(eco_SETTINGS) $(finish_SETTINGS) $(handoff_SETTINGS)
+export $(cts_SETTINGS) $(shift_SETTINGS) $(route_SETTINGS) $(eco_SETTINGS) $(finish_SETTINGS) $(handoff_SETTINGS)
 
-.PHONY: cts route eco finish gds handoff final-image
+.PHONY: cts shift route eco finish gds handoff final-image
 
 # STAGES
 cts: $(CTS_AFTER)
 	@STAGE_SETTINGS="$(call settings,cts)" $(STAGE) cts $(BUILD_DIR)/5_1_cts.odb \
-	  $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/reports.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(PLACE_ODB) \
-	  -- $(OPENROAD) $(FLOW_DIR)/cts.tcl
+	  $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(PLACE_ODB) \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/cts.tcl
 
-route: cts
+# Hold repair with the shift mode's constraints, in a session of its own.
+shift: cts
+	@STAGE_SETTINGS="$(call settings,shift)" $(STAGE) shift $(BUILD_DIR)/5_1_shift.odb \
+	  $(FLOW_DIR)/shift.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
+	  $(BUILD_DIR)/5_1_cts.odb \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/shift.tcl
+
+route: shift
 	@STAGE_SETTINGS="$(call settings,route)" $(STAGE) route $(BUILD_DIR)/5_2_route.odb \
-	  $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(BUILD_DIR)/5_1_cts.odb \
-	  -- $(OPENROAD) $(FLOW_DIR)/route.tcl
+	  $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
+	  $(BUILD_DIR)/5_1_shift.odb \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
 
-# Optional: repairs the last timing misses on the routed database. Use it with FINISH_SOURCE=eco.
+# Repairs the slew and timing misses that extraction shows on the routed database.
+# FINISH_SOURCE=route finishes without it.
 eco: route
 	@STAGE_SETTINGS="$(call settings,eco)" $(STAGE) eco $(BUILD_DIR)/5_3_eco.odb \
-	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
+	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
 	  $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef \
-	  -- $(OPENROAD) $(FLOW_DIR)/eco.tcl
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
 
 # The technology file names its LEFs relative to the DEF's folder, or the vias are lost.
 finish: $(FINISH_SOURCE)
 	@STAGE_SETTINGS="$(call settings,finish)" $(STAGE) finish $(BUILD_DIR)/6_final.odb \
-	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(ROUTED_ODB) \
-	  -- $(OPENROAD) $(FLOW_DIR)/finish.tcl
+	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(ROUTED_ODB) \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/finish.tcl
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(KLAYOUT_TECH) --reference-dir $(BUILD_DIR) --lef-files $(STREAM_LEFS)
 	@GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" STAGE_SETTINGS="GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)" \
@@ -99,10 +118,10 @@ handoff: $(foreach corner,$(HANDOFF_CORNERS),handoff-$(corner))
 handoff-%: finish
 	@mkdir -p $(HANDOFF_DIR)
 	@HANDOFF_CORNER=$* STAGE_SETTINGS="$(call settings,handoff)" $(STAGE) handoff_$* $(HANDOFF_DIR)/$(DESIGN)_$*.lib \
-	  $(FLOW_DIR)/handoff.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(BUILD_DIR)/6_final.odb \
+	  $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(BUILD_DIR)/6_final.odb \
 	  -- $(OPENROAD) $(FLOW_DIR)/handoff.tcl
 
 final-image: finish
-	@$(STAGE) final_image $(BUILD_DIR)/final.png $(FLOW_DIR)/layout_image.py $(BUILD_DIR)/6_final.def \
-	  -- klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
+	@$(STAGE) final_image $(BUILD_DIR)/final.png $(FLOW_DIR)/route_image.py $(BUILD_DIR)/6_final.gds \
+	  -- klayout -zz -r $(FLOW_DIR)/route_image.py -rd gds_file=$(BUILD_DIR)/6_final.gds \
 	  -rd image_file=$(BUILD_DIR)/final.png -rd width=900 -rd height=600

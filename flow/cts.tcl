@@ -1,10 +1,11 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/chains.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $::env(PLACE_ODB)
-read_sdc constraints/oeq_func.sdc
-time_through_held_gates
+read_mode_constraints func
 set_flow_dont_use
 set_flow_parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -19,8 +20,7 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
-read_sdc constraints/oeq_func.sdc
-time_through_held_gates
+read_mode_constraints func
 
 # MACRO CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well
@@ -50,6 +50,15 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A buffer at each functional clock port drives its controller, so that the port
+# meets a buffer and the controller's own flops hang below one.
+foreach port {core_clk smp_clk} {
+  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_DRIVER) -net [[[$block findBTerm $port] getNet] getName] \
+    -location [list [ord::dbu_to_microns [$port_box xMin]] [ord::dbu_to_microns [$port_box yMin]]] \
+    -buffer_name u_${port}_port_buffer
+}
+
 # Each mux gets a root buffer beside it, so that a strong cell drives the trunk.
 # Its type must be missing from the tree's buffer list, or the tree builder takes
 # the net as built already (CTS-0105) and leaves it alone.
@@ -68,8 +77,25 @@ foreach {mux root_buffer} {
   lappend clock_root_cells $mux [$buffer_inst getName]
 }
 
-# The scan enable buffers, the moved controller and the root buffers are
-# legalized. The tree builder would move the roots to the middle of their trees,
+# CLOCK CELLS
+# The controllers' gates and muxes and the hclk mux move to SLVT, and the gates
+# that synthesis inserted to a stronger SLVT gate. At the first clock tree this
+# took about 24 ps off the latest core_clk sinks, which sit behind those gates.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  set name [$inst getName]
+  if {[string match u_*_clock_controller.* $name] || [string match u_hclk_mux.* $name]} {
+    if {[regexp {^(ICGx1|AO22x2|INVx2)_ASAP7_75t_L$} $master_name -> base]} {
+      $inst swapMaster [$db findMaster ${base}_ASAP7_75t_SL]
+    }
+  } elseif {[string match ICG* $master_name]} {
+    $inst swapMaster [$db findMaster $::env(CTS_CLOCK_GATE)]
+  }
+}
+
+# The scan enable buffers, the moved controller and the port and root buffers
+# are legalized. The tree builder would move the roots to the middle of their trees,
 # so they are then held in place.
 detailed_placement
 foreach gate {u_core_clock_controller.u_gate.u_cell u_smp_clock_controller.u_gate.u_cell} {
@@ -103,7 +129,7 @@ foreach name $clock_root_cells {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
-# Nets below a root through clock buffers only, with the number of flops on each.
+# Nets below a root, through clock buffers only, that drive flops.
 proc tree_leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -171,8 +197,7 @@ foreach {iterm root} $macro_clock_pins {
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers.
 set ::clock_tree_built 1
-read_sdc constraints/oeq_func.sdc
-time_through_held_gates
+read_mode_constraints func
 estimate_parasitics -placement
 
 # LEGALIZE THE TREE
@@ -185,6 +210,7 @@ write_clock_report $build_dir/5_cts_clock_before_repair.rpt
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_scan_chains $build_dir/scan_chains.txt
 
 # DETAILED PLACEMENT
 detailed_placement

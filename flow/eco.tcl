@@ -1,15 +1,12 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/chains.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $build_dir/5_2_route.odb
-# The SDC measures the mean register arrival for the port budgets, and the
-# registers behind the held root gates are clocked only once time_through_held_gates
-# has run, so the SDC is read twice.
 set ::clock_tree_built 1
-read_sdc constraints/oeq_func.sdc
-time_through_held_gates
-read_sdc constraints/oeq_func.sdc
+read_mode_constraints func
 set_flow_dont_use
 set_flow_parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
@@ -43,9 +40,12 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_design
+# The new wires are only estimated here and came out slower once routed, so the
+# slew limits are met with a margin of 20%.
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_scan_chains $build_dir/scan_chains.txt
 
 # PLACEMENT OF THE NEW AND RESIZED CELLS
 # Unchanged cells are locked, so that only new and resized ones move.

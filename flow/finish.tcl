@@ -1,15 +1,11 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/reports.tcl
+source $::env(FLOW_DIR)/modes.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $::env(ROUTED_ODB)
-# The SDC measures the mean register arrival for the port budgets, and the
-# registers behind the held root gates are clocked only once time_through_held_gates
-# has run, so the SDC is read twice.
 set ::clock_tree_built 1
-read_sdc constraints/oeq_func.sdc
-time_through_held_gates
-read_sdc constraints/oeq_func.sdc
+read_mode_constraints func
 set_flow_parasitics
 
 # FILL

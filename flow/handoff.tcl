@@ -16,6 +16,7 @@ proc read_liberty {option library_corner file_name} {
   }
 }
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/modes.tcl
 rename read_liberty ""
 rename read_liberty_of_corner read_liberty
 rename define_corners ""
@@ -33,13 +34,8 @@ set block [ord::get_db_block]
 # count the clock port's driving cell into every arc.
 rename set_driving_cell set_driving_cell_of_sdc
 proc set_driving_cell {args} {}
-# The SDC measures the mean register arrival for the port budgets, and the
-# registers behind the held root gates are clocked only once time_through_held_gates
-# has run, so the SDC is read twice.
 set ::clock_tree_built 1
-read_sdc constraints/oeq_func.sdc
-time_through_held_gates
-read_sdc constraints/oeq_func.sdc
+read_mode_constraints func
 rename set_driving_cell ""
 rename set_driving_cell_of_sdc set_driving_cell
 set_flow_parasitics
