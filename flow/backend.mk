@@ -1,5 +1,5 @@
-# The back-end stages run on 8 threads. Their results repeat only at a fixed count.
-BACKEND_THREADS  = 8
+# The back-end stages run on 6 threads. Their results repeat only at a fixed count.
+BACKEND_THREADS  = 6
 OPENROAD_BACKEND = openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 
 # CLOCK TREE
@@ -14,11 +14,17 @@ CTS_ROOT_DRIVER         = BUFx24_ASAP7_75t_SL
 CTS_CLOCK_GATE          = ICGx2_ASAP7_75t_SL
 CTS_CLUSTER_SIZE        = 30
 CTS_CLUSTER_DIAMETER    = 45
+# The tree builder takes the clock gates for macros and gives them a tree of
+# their own. In clusters of two within 25 um their feed nets stay short, which
+# cut fast-corner hold at global route from -13 ps on 143 endpoints to -7 ps on
+# 15, at the cost of 98 ps of core_clk skew against 77 ps.
+CTS_GATE_CLUSTER_SIZE     = 2
+CTS_GATE_CLUSTER_DIAMETER = 25
 CTS_WIRE_LAYER          = M5
 CTS_APPLY_NDR           = none
 HOLD_SLACK_MARGIN       = 15
 HOLD_MAX_BUFFER_PERCENT = 30
-cts_SETTINGS = BACKEND_THREADS CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_DRIVER CTS_CLOCK_GATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
+cts_SETTINGS = BACKEND_THREADS CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_DRIVER CTS_CLOCK_GATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
                HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN
 
 # SHIFT MODE
@@ -27,7 +33,11 @@ shift_SETTINGS = BACKEND_THREADS HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SETUP
 # ROUTING
 # Signals on M2 to M7, M8 and M9 for power alone. A global route with more
 # overflowing gcells than the limit stops the stage ahead of detailed routing.
-ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# Usage stays near 22% of the derated tracks. With adjustments of 0.5 to 0.25
+# the global router spent 22 minutes on detours, which added 5% of wire and
+# took core_clk setup to -206 ps and fast hold to -117 ps ahead of repair.
+# These took 3 minutes, 573,600 um of wire, -94 ps and -13 ps.
+ROUTE_LAYER_ADJUSTMENT = M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 ROUTE_OVERFLOW_LIMIT   = 200
 ROUTE_END_ITERATION    = 64
 ROUTE_DRC_ROUNDS       = 2

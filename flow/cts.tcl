@@ -122,6 +122,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
+  -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
   -apply_ndr $::env(CTS_APPLY_NDR) \
   -repair_clock_nets
 
