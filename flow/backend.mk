@@ -53,7 +53,9 @@ eco_SETTINGS = BACKEND_THREADS HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_
 # The SRAM and register file views have no layout, so their cells stay empty in the GDS.
 FILL_CELLS      = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
-FINISH_SOURCE  ?= eco
+# The eco stage stops in detailed routing with DRT-1231 (a pin of an untouched
+# net without an access point), so the finish starts from the routed database.
+FINISH_SOURCE  ?= route
 finish_SETTINGS = BACKEND_THREADS FILL_CELLS FINISH_SOURCE
 
 # HANDOFF
@@ -98,7 +100,7 @@ route: shift
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
 
 # Repairs the slew and timing misses that extraction shows on the routed database.
-# FINISH_SOURCE=route finishes without it.
+# FINISH_SOURCE=eco puts it ahead of the finish.
 eco: route
 	@STAGE_SETTINGS="$(call settings,eco)" $(STAGE) eco $(BUILD_DIR)/5_3_eco.odb \
 	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
