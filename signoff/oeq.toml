@@ -73,6 +73,13 @@ reason = "test_domain opens the window of one controller at a time and the hclk 
 
 # CROSSINGS IN FUNCTIONAL MODE
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+to = ["scan_out"]
+from = ["u_*"]
+reason = "in functional mode scan_out carries the last flop of each chain and nothing outside samples it"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_sequencer.arm_req", "u_sequencer.eng_req", "u_sequencer.solve_req", "u_register_file.window_req",
         "u_capture_front.u_arm_receiver.arm_ack", "u_core_control.eng_ack", "u_core_control.solve_ack", "u_core_control.window_ack",
@@ -118,10 +125,3 @@ reason = "step code and configuration, held while the request is high and copied
 scheme = "qualified"
 from = ["u_capture_front.arm_start_index", "u_capture_front.arm_overflow", "u_core_control.solve_fail", "u_core_control.window_data"]
 reason = "results held while the acknowledge is high and read on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-to = ["scan_out"]
-from = ["u_*"]
-reason = "in functional mode scan_out carries the last flop of each chain and nothing outside samples it"
