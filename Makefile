@@ -174,5 +174,5 @@ signoff: finish handoff
 	exit $$failed
 
 netlist-checks: finish
-	$(MAKE) -C tests/netlist all fails SYNTH_NETLIST=$(abspath $(BUILD_DIR))/1_synth.v \
+	$(MAKE) -k -C tests/netlist all fails SYNTH_NETLIST=$(abspath $(BUILD_DIR))/1_synth.v \
 	  SCAN_NETLIST=$(abspath $(BUILD_DIR))/6_final.v SCAN_CHAINS=$(abspath $(BUILD_DIR))/scan_chains.txt
