@@ -59,3 +59,23 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers
      - 22,207 (cells and macros)
      - 003_first_routed_run.rst
+   * - 004a
+     - fe696a6
+     - global route, stopped in detailed routing
+     - -206.3 at global route, before repair
+     - -19.512
+     - -117 (FF, before repair); -76 after repair
+     - 0 gcells
+     -
+     - not recorded
+     - 004_clock_tree_and_routing.rst
+   * - 004
+     - 159ccf3
+     - routed, GDS, full sign-off
+     - +4.3 (func, flow's extraction)
+     - 0
+     - +4.4 (FF, func)
+     - 0 gcells
+     - 0 router markers
+     - 21,947 (cells and macros)
+     - 004_clock_tree_and_routing.rst
