@@ -104,7 +104,8 @@ are named as ``+test=NAME`` of the top-level testbench.
        reaches 355 to 385 ps against the 350 ps cap.
      - Capture bank in MX with clock pins facing the elbow, core_clk pin
        under the elbow, trunk on upper layers.
-     - insertion and skew per domain at the first clock tree
+     - insertion and skew per domain at the clock tree and on the routed
+       layout (``make check-targets``, runs/004)
    * - DR12
      - moderate
      - At 7,000 um2 of cells the 52% outline is 177 um tall, too short for

@@ -522,3 +522,46 @@ observation RAMs stands in the east arm.
 
 Signals route on M1 to M7. M8 and M9 carry power only, and the block's supply
 pins are on M9.
+
+Power grid
+----------
+
+Every row has VDD and VSS rails on M1 and on M2 above them. Vertical M5 straps
+(0.12 um at a 5.4 um pitch) join the rails, and horizontal M6 (0.288 um at
+5.4 um), vertical M7 (0.544 um at 10.8 um), and M8 and M9 (1.6 um at 21.6 um)
+carry the current down from the supply pins. Over each macro a finer M5 grid
+(2.7 um pitch) crosses the macro's M4 supply stripes and joins the core grid
+on M6. The M2 rails were added after the first routed layout, whose worst
+drop lay on the M1 rails at the ends of the row pieces beside the macros.
+
+Clock trees
+-----------
+
+Each functional clock port drives an SLVT BUFx24 beside the pin, and that
+buffer drives the domain's controller. The controller's gate and mux are SLVT
+cells, and an SLVT BUFx24 after the mux drives the trunk. The trees below use
+SLVT BUFx12f and BUFx16f, with leaf clusters of at most 30 flops within
+45 um, estimated on M5. The clock gates that synthesis inserts become SLVT
+ICGx2, since the latest core_clk sinks sit below them. The tree builder would
+put the SRAMs on a macro tree of their own, so their clock pins are taken off
+before the tree is built and each joins the nearest leaf net of the register
+tree afterwards (DR11).
+
+Insertion is measured from the clock pin through the controller to every
+register and macro clock pin, at the slow corner, and must not exceed 350 ps
+on core_clk and smp_clk. Skew within each domain must not exceed 80 ps at the
+slow and fast corners.
+
+RTL freeze
+----------
+
+The RTL is frozen as of commit 38e94ba, the last change to ``rtl/``. The bench
+covers 99.2% of the RTL's lines and 98.8% of its branches with no exclusions,
+and catches 26 of 30 mutants and 15 of 20 control mutants (sign-off run of
+runs/003). From here an RTL change needs a reason from a report, a review or
+a failing test, and the change is recorded with that reason.
+
+The outline at freeze is the L of this plan at 52% utilization, with a
+bounding box of 264.870 x 176.580 um (46,770.7 um2) on the placement grid and
+the notch above x = 158.922 um and y = 97.200 um. The L itself covers
+38,360.6 um2.

@@ -8,43 +8,50 @@ factorization, and streams 2 x 20 complex coefficients to the DPD actuator.
 It is one flat ASAP7 block at 1.0625 GHz, about 50,000 standard cells and 12
 SRAM macros, with an L-shaped outline around the actuator's notch.
 
-![placed layout](doc/images/oeq_layout.png)
+![routed layout](doc/images/oeq_layout.png)
 
-**Status: not signed off.** The RTL passes its testbench, coverage and
-mutant bars. The first routed layout (runs/003) was built from an earlier
-placement of the RTL at commit b00a547 and meets setup and hold in the
-functional mode at every corner, but the full sign-off run on it fails on
-shift-mode hold, slew, IR drop, a cut VSS rail in the bottom row, two
-unstitched scan inputs, the unlisted crossings and, because the layout is
-older than the RTL, equivalence. Each miss stands in `signoff/pending` with
-its figure. RTL freeze is not declared yet.
+**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze). The
+bench passes and covers 99.2% of the RTL's lines and 98.8% of its branches.
+The layout of runs/004 was rebuilt from synthesis at the head of main through
+the clock trees, a shift-mode repair stage, routing, fill and GDS, and meets
+setup and hold in the functional mode at every corner. The full sign-off run
+on it (runs/004) still misses slew at 37 pins, two reset paths in the test
+modes by 15 ps, one scan input in capture mode by 4 ps, and the clock-tree
+targets below. Each miss stands in `signoff/pending` with its figure. The
+post-route repair stage stops in detailed routing (DRT-1231), so the finish
+starts from the routed database.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, commit 38e94ba |
-| setup WNS at SS, func, core_clk | 0 ps | -11.5 ps placed (38e94ba); +11.3 ps routed (b00a547 layout) | runs/002, runs/003 |
-| setup at SS, func, smp_clk and hclk | 0 ps | +280 ps and +646 ps routed | runs/003 |
-| hold, func, SS and FF | 0 ps | +29.1 ps and +1.7 ps routed; sign-off slack passes func at SS, TT, FF | runs/003 |
-| setup and hold, shift and capture | 0 ps | hold -128 ps (shift, 183 endpoints), setup -72 ps (core_rst_n path) | runs/003 |
-| insertion delay, core_clk / smp_clk | 350 ps | 408.2 / 253.2 ps maximum | runs/003, `make check-targets` |
-| skew per domain | 80 ps | core_clk 78.7 ps (SS), 82.9 ps (FF); smp_clk 47.7; hclk 46.9 | runs/003 |
-| SLVT share of cells | 35% | 6.3% | runs/003 |
-| static IR drop per rail | 2.5% | VDD 3.53%; VSS not computed (cut rail) | runs/003 |
-| utilization of the L | 52% at the floorplan | 52.0% floorplan, 57.9% routed | runs/002, runs/003 |
+| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, runs/004 |
+| setup at SS, func, core_clk | 0 ps | +4.3 ps routed (flow's extraction) | runs/004 |
+| setup at SS, func, smp_clk and hclk | 0 ps | +277 ps and +716 ps routed | runs/004 |
+| hold, func, SS and FF | 0 ps | +29.6 ps and +4.4 ps routed | runs/004 |
+| setup and hold, shift and capture | 0 ps | setup -15.1 ps (core_rst_n to hrdata, 2 endpoints); capture hold -4.2 ps (one scan_in path); shift hold met | runs/004, sign-off |
+| insertion delay, core_clk / smp_clk | 350 ps | 372.7 / 225.9 ps latest (means 332.1 / 212.8 ps) | runs/004, `make check-targets` |
+| skew per domain | 80 ps | core_clk 94.4 ps (SS), 82.9 ps (FF); smp_clk 27.1; hclk 46.1 | runs/004, `make check-targets` |
+| SLVT share of cells | 35% | 6.3% | runs/004 |
+| static IR drop per rail | 2.5% | VDD 2.28%, VSS 1.82% | runs/004, sign-off |
+| utilization of the L | 52% at the floorplan | 52.0% floorplan, 57.2% routed | runs/004 |
 | standard cells, LANES = 4 | about 50,000 | 50,269 at synthesis | runs/001 |
-| testbench coverage, lines and branches | 90% | passed | `make ci`, 0cb0b1d |
-| mutants caught, all / control | 85% / 70% | 87% / 75% | `make ci`, 0cb0b1d |
-| routing markers, LVS | none | 0 markers; lvs passes | runs/003 |
+| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/004, sign-off |
+| mutants caught, all / control | 85% / 70% | 87% / 75% | runs/004, sign-off |
+| DRC, LVS | no class beyond a stock block's | none beyond a stock block's on 98 of 486 windows; lvs passes | runs/004, sign-off |
 
 Figures that rest on the fake SRAM macros' typical-only timing views are
-estimates. The bounding box of the L is 264.870 x 176.580 um on the placement
-grid, with the notch above x = 158.922 um and y = 97.200 um.
+estimates. The outline at RTL freeze is a bounding box of 264.870 x 176.580 um
+on the placement grid, with the notch above x = 158.922 um and y = 97.200 um.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply. The locked limit `cells = 100000` is twice the planned size of about
 50,000 cells; it is listed in `signoff/pending` and the planned size stands.
+
+The four-state simulation of the synthesized netlist (`tests/netlist`,
+xcheck) fails: coef_first, coef_last and coef_enable are unknown after reset
+while coef_valid is low, because the output register loads the queue head's
+flags, which reset leaves unknown. It is listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -74,7 +81,7 @@ scratch disk.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, and the flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make signoff` | the whole flow to GDS and the hand-off views, the project's own netlist checks, then `signoff run signoff/oeq.toml` |
+| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks and the target check |
 | `make place-report` | density map and coefficient port paths of the placement |
 | `make -C tests/unit` | unit testbenches |
 | `make -C tests/netlist all fails` | controller, X and scan shift checks, and their failing-input demonstrations |
