@@ -543,8 +543,9 @@ in all. ``test_modes``, ``ahb`` and ``phases`` also pass from all-ones and
 from random start states and with seed 3. All nine runs pass on the
 synthesized netlist ``build/oeq/1_synth.v`` from all-ones, built with the
 flattening and the cell models of signoff's gatesim, and ``test_modes``
-also from two random starts. The final netlist was not simulated, because
-the layout is not finished.
+also from two random starts. In the sign-off run of runs/004, gatesim
+passes all nine runs on the synthesized and on the final netlist, each from
+three random starts and from all-ones.
 
 Netlist checks
 --------------
@@ -592,8 +593,8 @@ and the testbench's own PASS line.
      - ``build/oeq/1_synth.v`` (SYNTH_NETLIST)
      - ``xcheck_tb.sv``
    * - ``scan_shift``
-     - ``build/oeq/4_place.v`` and ``build/oeq/scan_chains.txt``
-       (SCAN_NETLIST, SCAN_CHAINS)
+     - ``build/oeq/6_final.v`` and ``build/oeq/scan_chains.txt``
+       (SCAN_NETLIST, SCAN_CHAINS, as ``make netlist-checks`` sets them)
      - ``scan_chains.py``, ``scan_shift_tb.sv``
 
 Clock controllers
@@ -711,27 +712,21 @@ Results
      - netlist
      - result
    * - controller
-     - synthesized from the RTL of all units in ``build/checks`` with the
-       flow's synthesis script, assertion cells removed
-     - Steps 3 and 4 pass. Step 2 fails, because a test_mode change during
-       a high phase of hclk cuts that phase short on the hclk root (1,500,
-       1,000, 500 and 0 ps in the sweep). The rule that test_mode changes
-       only under reset keeps this runt inside the reset but does not
-       remove it.
+     - ``build/oeq/1_synth.v`` of runs/004
+     - Pass: two full-width pulses per window from the selected controller
+       with scan_en falling at each phase, none in shift, none with
+       test_domain 00 or 11, and no runt on the hclk root when test_mode
+       changes under reset.
    * - xcheck
      - the same
-     - Fails, because coef_first, coef_last and coef_enable stay X while
-       coef_valid is 0 after the reset. hreadyout, hresp, irq and coef_valid
-       are known throughout, and ID reads 0x4F455131.
+     - Fails with 1,274 errors, because coef_first, coef_last and
+       coef_enable stay X while coef_valid is 0 after the reset. hreadyout,
+       hresp, irq and coef_valid are known throughout, and ID reads
+       0x4F455131.
    * - scan_shift
-     - ``build/oeq/1_synth.v`` of the top level with stand-in engines,
-       stitched in ``build/checks`` with the flow's stitch procedures
-       (3,054 flops, chains of 190 to 192, two lockup latches, 13 clock
-       gates on scan_en). Two edits came first. Each synchronizer's second
-       stage was renamed from data_out to second_stage, and the buffers and
-       the tie net that the RTL's constant left on scan_out were removed.
-     - Pass. Without the second edit scan_out is driven twice, and the
-       trace rejects it.
+     - ``build/oeq/6_final.v`` of runs/004 and its ``scan_chains.txt``
+     - Pass: 16 chains of 462 and 463 flops, 7,405 flops in all, with the
+       two lockup latches.
    * - the three demonstrations
      - as above
      - Each check rejects its faulty netlist.
