@@ -15,9 +15,10 @@ bench passes and covers 99.2% of the RTL's lines and 98.8% of its branches.
 The layout of runs/004 was rebuilt from synthesis at the head of main through
 the clock trees, a shift-mode repair stage, routing, fill and GDS, and meets
 setup and hold in the functional mode at every corner. The full sign-off run
-on it (runs/004) still misses slew at 37 pins, two reset paths in the test
-modes by 15 ps, one scan input in capture mode by 4 ps, and the clock-tree
-targets below. Each miss stands in `signoff/pending` with its figure. The
+on it (runs/004) still misses slew at 37 pins, the test-mode reset path to
+hrdata by 15 ps, one scan input in capture mode by 4 ps, clock-pin slew and
+port skew on core_clk, the comparison of the final netlist with the RTL, and
+the clock-tree targets below. Each miss stands in `signoff/pending` with its figure. The
 post-route repair stage stops in detailed routing (DRT-1231), so the finish
 starts from the routed database.
 
