@@ -14,16 +14,19 @@ proc plain_name {name} {
 }
 set held [lmap pin [time_through_held_gates] {plain_name [get_full_name $pin]}]
 
-# The check must be seen to reject a bad input: this deletes one clock.
+# The check must be seen to reject a bad input: this deletes one clock. That run
+# writes its own report, since make may run it beside the check of the same mode.
+set report_name sdc_check_$mode
 if {[info exists ::env(CHECK_DELETE_CLOCK)]} {
   delete_clock [get_clocks $::env(CHECK_DELETE_CLOCK)]
   puts "deleted clock $::env(CHECK_DELETE_CLOCK)"
+  append report_name _without_$::env(CHECK_DELETE_CLOCK)
 }
 
 # UNCONSTRAINED ENDPOINTS
 # The enables of clock gates that the mode holds have no check of their own, and an
 # endpoint reached only from an asynchronous reset port is bounded by its set_max_delay.
-set report $build_dir/logs/sdc_check_$mode.setup
+set report $build_dir/logs/$report_name.setup
 check_setup -verbose -unconstrained_endpoints > $report
 set unconstrained {}
 set bounded 0
