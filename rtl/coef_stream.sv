@@ -150,11 +150,13 @@ module coef_stream (
       coef_last <= 1'b0;
       coef_enable <= 1'b0;
     end else begin
+      // The flags are qualified with head_valid, because an empty queue's entry
+      // has never been written and would show as unknown after reset.
       if (load_output) begin
         coef_valid <= head_valid;
-        coef_first <= head.first;
-        coef_last <= head.last;
-        coef_enable <= head.enable;
+        coef_first <= head_valid & head.first;
+        coef_last <= head_valid & head.last;
+        coef_enable <= head_valid & head.enable;
       end
       done <= transfer & coef_last;
     end
