@@ -9,4 +9,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 source $constraints_dir/ports.sdc
 source $constraints_dir/crossings.sdc
+
+# TEST-MODE RESET PATHS
+# The reset synchronizers pass the raw resets in test mode, so core_rst_n reaches
+# the D inputs of hclk registers (AHB response through the window-denied logic),
+# which run on scan_clk here. The tester changes the resets only outside the
+# capture windows, so these paths are bounded by the capturing clock's period
+# and not by core_clk's.
+# Core reset into scan_clk registers, one scan_clk period.
+set_max_delay 10000 -from [get_ports core_rst_n] -to [get_clocks scan_clk]
 source $constraints_dir/derates.sdc
