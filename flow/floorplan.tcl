@@ -21,19 +21,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# An L in a 3:2 box, without the north-east notch, sized to the target utilization
-# and snapped to whole rows and sites.
+# An L in a 3:2 box, without the north-east notch, snapped to whole rows and
+# sites. The box was sized to the target utilization at RTL freeze and is now
+# fixed, so that a later synthesis keeps the declared outline.
 set row_height 0.27
 set site_width 0.054
 set notch_x_fraction $::env(FLOORPLAN_NOTCH_X)
 set notch_y_fraction $::env(FLOORPLAN_NOTCH_Y)
-set aspect $::env(FLOORPLAN_ASPECT)
-set l_fraction [expr {1.0 - (1.0 - $notch_x_fraction) * (1.0 - $notch_y_fraction)}]
-set target_area [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
-set height [expr {sqrt($target_area / ($l_fraction * $aspect))}]
-
-set height [expr {round($height / $row_height) * $row_height}]
-set width [expr {round($aspect * $height / $site_width) * $site_width}]
+set height [expr {round($::env(FLOORPLAN_HEIGHT) / $row_height) * $row_height}]
+set width [expr {round($::env(FLOORPLAN_WIDTH) / $site_width) * $site_width}]
 set notch_x [expr {round($notch_x_fraction * $width / $site_width) * $site_width}]
 set notch_y [expr {round($notch_y_fraction * $height / $row_height) * $row_height}]
 set l_area [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]

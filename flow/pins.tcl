@@ -95,15 +95,20 @@ place_pin_row [concat coef_valid coef_first coef_last coef_enable coef_ready [bu
   notch_north [expr {$notch_x + 1.0}] 0.384
 
 # SOUTH EDGE
-# The AHB port lies west of core_clk, which enters under the elbow, and scan and
+# The AHB port lies west of core_rst_n, which enters under the elbow, and scan and
 # test controls lie east of it.
-set clock_x [expr {0.3 * $width}]
+set reset_x [expr {0.3 * $width}]
 set ahb_pins [concat hclk hresetn hsel hwrite hready [bus htrans 1] [bus hsize 2] [bus haddr 11] [bus hwdata 31] \
   hreadyout hresp [bus hrdata 31] irq]
-place_pin_row $ahb_pins south 2.0 [spread $ahb_pins 2.0 [expr {$clock_x - 2.0}]]
-place_pin_row {core_clk core_rst_n} south $clock_x 1.0
+place_pin_row $ahb_pins south 2.0 [spread $ahb_pins 2.0 [expr {$reset_x - 2.0}]]
+place_pin_row core_rst_n south [expr {$reset_x + 1.0}] 1.0
 set test_pins [concat scan_clk scan_en test_mode [bus test_domain 1] [bus scan_in 15] [bus scan_out 15]]
-place_pin_row $test_pins south [expr {$clock_x + 3.0}] 1.0
+place_pin_row $test_pins south [expr {$reset_x + 3.0}] 1.0
+
+# core_clk enters below the centroid of its register and SRAM clock pins (x =
+# 124.8 um in the placement of run 004), just west of band_ram0, where its
+# controller and root driver have room beside it.
+place_pin_row core_clk south 121.5 1.0
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

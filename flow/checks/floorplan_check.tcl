@@ -59,8 +59,8 @@ set expected_area [expr {$width * $height - ($width - $notch_x) * ($height - $no
 if {[llength $points] != 6 || abs($area - $expected_area) > 0.01} {
   fail "die is not the L outline: [llength $points] corners, [format %.2f $area] um2 against [format %.2f $expected_area]"
 }
-if {abs($width / $height - $::env(FLOORPLAN_ASPECT)) > 0.01} {
-  fail [format "bounding box %.3f x %.3f is not %s:1" $width $height $::env(FLOORPLAN_ASPECT)]
+if {abs($width - $::env(FLOORPLAN_WIDTH)) > 0.001 || abs($height - $::env(FLOORPLAN_HEIGHT)) > 0.001} {
+  fail [format "bounding box %.3f x %.3f is not the frozen %s x %s" $width $height $::env(FLOORPLAN_WIDTH) $::env(FLOORPLAN_HEIGHT)]
 }
 if {abs($notch_x - $::env(FLOORPLAN_NOTCH_X) * $width) > 0.054 || abs($notch_y - $::env(FLOORPLAN_NOTCH_Y) * $height) > 0.27} {
   fail "notch corner ($notch_x, $notch_y) is not at the settings' fractions of the box"
@@ -284,7 +284,7 @@ foreach bterm [$block getBTerms] {
     west_middle {set ok [expr {$edge eq "west" && abs($y - $height / 2) < 0.1 * $height}]}
     notch_west {set ok [expr {$edge eq "notch_west" && $y - $notch_y < $corner_reach}]}
     notch_north {set ok [expr {$edge eq "notch_north" && $x - $notch_x < $corner_reach}]}
-    south_elbow {set ok [expr {$edge eq "south" && abs($x - 0.3 * $width) < 0.05 * $width}]}
+    south_elbow {set ok [expr {$edge eq "south" && $x < $notch_x}]}
     south {set ok [expr {$edge eq "south"}]}
   }
   if {!$ok} {
