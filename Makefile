@@ -129,7 +129,7 @@ check-targets-fails: finish
 	echo "targets check rejected the lowered insertion limit"
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb --out $(BUILD_DIR)/signoff_early
 
 # Density map of the placement and the coefficient port paths, for the run records.
 place-report: place
@@ -140,15 +140,16 @@ image: place
 	  -- klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/4_place.def \
 	  -rd image_file=$(BUILD_DIR)/place.png -rd width=1500 -rd height=1000
 
+# The checks on the placement write no common file, so they run side by side.
 ci-flow: place
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-fails check-sdc check-sdc-fails \
+	$(MAKE) --no-print-directory -j4 check-floorplan check-floorplan-fails check-sdc check-sdc-fails \
 	  check-layout check-layout-fails early
 
 # CI
-# The function checks and the flow run side by side: signoff takes up to four cores, the flow THREADS.
+# The function checks, the model tests and the flow run side by side: signoff
+# takes up to four cores, the flow THREADS.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
-	$(MAKE) --no-print-directory ci-model
+	$(MAKE) --no-print-directory -j3 ci-function ci-flow ci-model
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
