@@ -484,6 +484,10 @@ and 1,000 for the rest. The trial synthesis at LANES = 4 counted 50,269 cells:
 and 8,785 for the rest. The planned size is therefore about 50,000 cells,
 and LANES stays at 4, the accepted setting nearest that figure.
 
+The cell limit of the sign-off configuration is 100,000, twice the planned
+size. It is a ceiling and not a second estimate, because synthesis settings
+alone move the count by up to half, and the size check allows 1.5 times it.
+
 Floorplan
 ---------
 

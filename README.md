@@ -46,8 +46,7 @@ estimates. The outline at RTL freeze is a bounding box of 264.870 x 176.580 um
 on the placement grid, with the notch above x = 158.922 um and y = 97.200 um.
 
 The design is one flat level, so flat timing across a hierarchy does not
-apply. The locked limit `cells = 100000` is twice the planned size of about
-50,000 cells; it is listed in `signoff/pending` and the planned size stands.
+apply.
 
 The four-state simulation of the synthesized netlist (`tests/netlist`,
 xcheck) fails: coef_first, coef_last and coef_enable are unknown after reset
