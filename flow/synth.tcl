@@ -51,8 +51,18 @@ yosys hierarchy -check -top $top
 # Assertions are for simulation only; left in, they would become comparators.
 yosys chformal -remove
 
+# REGISTER ARRAYS
+# Arrays become flops one word each, under the RTL's indices. Left to the coarse step,
+# memory_share joins constant-address ports into 128-bit words, and the flops of a
+# shift register such as the decimator's history then carry no RTL name.
+yosys proc
+yosys memory -nowiden
+
 # COARSE SYNTHESIS
-yosys synth -top $top -run :fine
+# State machines keep the RTL's encoding. Recoded, their flops have no partner in
+# the RTL, and the comparison of the two from random start states then reports
+# every register that they steer.
+yosys synth -top $top -run :fine -nofsm
 yosys opt -full
 
 # FINE SYNTHESIS
