@@ -58,6 +58,10 @@ yosys chformal -remove
 yosys proc
 yosys memory -nowiden
 
+# Every RTL register keeps a flop of its own. opt_merge would otherwise join
+# registers whose next states are equal, and the joined flop carries one name only.
+yosys setattr -set keep 1 t:\$*dff*
+
 # COARSE SYNTHESIS
 # State machines keep the RTL's encoding. Recoded, their flops have no partner in
 # the RTL, and the comparison of the two from random start states then reports
