@@ -83,9 +83,8 @@ reason = "in functional mode scan_out carries the last flop of each chain and no
 scheme = "synchroniser"
 from = ["u_sequencer.arm_req", "u_sequencer.eng_req", "u_sequencer.solve_req", "u_register_file.window_req",
         "u_capture_front.u_arm_receiver.arm_ack", "u_core_control.eng_ack", "u_core_control.solve_ack", "u_core_control.window_ack",
-        "u_fifo_obs.write_gray", "u_fifo_obs.read_gray", "u_fifo_ref.write_gray", "u_fifo_ref.read_gray",
-        "u_fifo_obs.write_binary[6]", "u_fifo_obs.read_binary[6]", "u_fifo_ref.write_binary[6]", "u_fifo_ref.read_binary[6]"]
-reason = "four-phase request and acknowledge of each step, and the FIFOs' Gray pointers; synthesis merges each pointer's top Gray bit with its binary bit"
+        "u_fifo_obs.write_gray", "u_fifo_obs.read_gray", "u_fifo_ref.write_gray", "u_fifo_ref.read_gray"]
+reason = "four-phase request and acknowledge of each step, and the FIFOs' Gray pointers"
 
 [[crossing]]
 scheme = "reset"
