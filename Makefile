@@ -172,6 +172,7 @@ signoff: finish handoff
 	signoff run signoff/$(DESIGN).toml || failed=1; \
 	$(MAKE) --no-print-directory netlist-checks || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-targets-fails || failed=1; \
+	$(MAKE) --no-print-directory check-abstract check-abstract-fails || failed=1; \
 	exit $$failed
 
 netlist-checks: finish

@@ -60,8 +60,12 @@ FINISH_SOURCE  ?= route
 finish_SETTINGS = BACKEND_THREADS FILL_CELLS FINISH_SOURCE
 
 # HANDOFF
-HANDOFF_CORNERS = slow fast
-handoff_SETTINGS = HANDOFF_CORNERS
+# Corners by the platform's names, and the names of their views.
+HANDOFF_CORNERS   = slow fast
+HANDOFF_VIEW_slow = ss
+HANDOFF_VIEW_fast = ff
+HANDOFF_MODES     = func shift capture
+handoff_SETTINGS  = HANDOFF_CORNERS FILL_CELLS SIGNAL_LAYERS
 
 # PLACED DATABASE
 # A frozen copy of the placement can stand in: PLACE_ODB=copy CTS_AFTER= on the command line.
@@ -124,15 +128,60 @@ finish: $(FINISH_SOURCE)
 
 gds: finish
 
-# Liberty and SPEF come from one session a corner, with only that corner loaded.
-handoff: $(foreach corner,$(HANDOFF_CORNERS),handoff-$(corner))
-	cp $(CONSTRAINTS) $(HANDOFF_DIR)/
+# Liberty and SPEF come from one session a corner, with only that corner loaded,
+# and each mode's SDC from a session of its own.
+handoff: $(addprefix handoff-,$(HANDOFF_CORNERS)) $(addprefix handoff-sdc-,$(HANDOFF_MODES))
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 
-handoff-%: finish
+$(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%: finish
 	@mkdir -p $(HANDOFF_DIR)
-	@HANDOFF_CORNER=$* STAGE_SETTINGS="$(call settings,handoff)" $(STAGE) handoff_$* $(HANDOFF_DIR)/$(DESIGN)_$*.lib \
+	@HANDOFF_CORNER=$* HANDOFF_VIEW=$(HANDOFF_VIEW_$*) STAGE_SETTINGS="$(call settings,handoff)" \
+	  $(STAGE) handoff_$* $(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_VIEW_$*).lib \
 	  $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(BUILD_DIR)/6_final.odb \
 	  -- $(OPENROAD) $(FLOW_DIR)/handoff.tcl
+
+$(addprefix handoff-sdc-,$(HANDOFF_MODES)): handoff-sdc-%: finish
+	@mkdir -p $(HANDOFF_DIR)
+	@HANDOFF_MODE=$* $(STAGE) handoff_sdc_$* $(HANDOFF_DIR)/$(DESIGN)_$*.sdc \
+	  $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
+	  $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef \
+	  -- $(OPENROAD) $(FLOW_DIR)/handoff.tcl
+
+.PHONY: check-abstract check-abstract-fails
+
+# The abstract against the layout and the integration notes, and its ports against
+# the Liberty models and the netlist.
+check-abstract: handoff
+	@mkdir -p $(BUILD_DIR)/logs
+	@log=$(BUILD_DIR)/logs/abstract_check.log; \
+	$(OPENROAD) $(FLOW_DIR)/checks/abstract_check.tcl > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|INFO) |^abstract check:" $$log; \
+	if [ $$status -ne 0 ] || ! grep -q "^abstract check: passed" $$log; then \
+	  grep -q "^abstract check:" $$log || tail -n 5 $$log; echo "FAIL: abstract check, log in $$log"; exit 1; \
+	fi
+
+# The check must reject a copy of the abstract with coef_data[40] moved to the south
+# edge, and a copy with an M3 obstruction in the notch.
+check-abstract-fails: handoff
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/abstract_faults
+	@faults=$(BUILD_DIR)/abstract_faults; failed=0; \
+	sed '/^  PIN coef_data\[40\]$$/,/^  END coef_data\[40\]$$/s/RECT .*;/RECT 1.020 0.000 1.044 0.240 ;/' \
+	  $(HANDOFF_DIR)/$(DESIGN).lef > $$faults/moved_pin.lef; \
+	sed '/^    LAYER M3 ;$$/a\      RECT 200.000 120.000 210.000 130.000 ;' \
+	  $(HANDOFF_DIR)/$(DESIGN).lef > $$faults/notch_obstruction.lef; \
+	for fault in "moved_pin:^FAIL pin_edge: coef_data\[40\] on the south edge" "notch_obstruction:^FAIL notch: M3 obstruction"; do \
+	  name=$${fault%%:*}; expected=$${fault#*:}; log=$(BUILD_DIR)/logs/abstract_check_$$name.log; \
+	  if cmp -s $$faults/$$name.lef $(HANDOFF_DIR)/$(DESIGN).lef; then \
+	    echo "FAIL: $$name.lef was not changed"; failed=1; \
+	  elif CHECK_LEF=$$faults/$$name.lef $(OPENROAD) $(FLOW_DIR)/checks/abstract_check.tcl > $$log 2>&1; then \
+	    echo "FAIL: the abstract check passed $$name.lef"; failed=1; \
+	  elif grep -E "$$expected" $$log; then \
+	    echo "abstract check rejected $$name.lef"; \
+	  else \
+	    echo "FAIL: the abstract check failed on $$name.lef for another reason"; tail -n 5 $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
 
 final-image: finish
 	@$(STAGE) final_image $(BUILD_DIR)/final.png $(FLOW_DIR)/route_image.py $(BUILD_DIR)/6_final.gds \
