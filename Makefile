@@ -157,6 +157,37 @@ ci-function:
 ci-model:
 	$(PYTHON) model/test_model.py
 
+# Testbench runs that the bench's time budget leaves out, run four at a time and outside CI. Verilator
+# builds the bench as sign-off does, with the project's SRAM models, and every run starts from a random
+# state. A run passes only on exit status 0 with BENCH PASS and no BENCH FAIL in its log.
+.PHONY: bench-extra
+BENCH_EXTRA_DIR ?= build/bench_extra
+BENCH_EXTRA_RUNS ?= sweep_gram/1 sweep_extract/1 late_resets/1 sweep_fifo/1 sweep_capture_end/1 late_gram/1 \
+  cut_sets/1 reset_random/1 reset_random/2 reset_random/3 phase_coefs/1 dr2_cases/1
+bench_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+
+bench-extra:
+	@mkdir -p $(BENCH_EXTRA_DIR)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
+	  --Mdir $(BENCH_EXTRA_DIR)/obj --top-module oeq_tb -o bench \
+	  tests/netlist/models/fakeram_256x128.v tests/netlist/models/fakeram_256x64.v tb/models/fakeregfile_64x64.v \
+	  $(rtl_files) $(bench_files) > $(BENCH_EXTRA_DIR)/build.log 2>&1 || \
+	  { tail -n 20 $(BENCH_EXTRA_DIR)/build.log; echo "FAIL: the bench did not build"; exit 1; }
+	@printf '%s\n' $(BENCH_EXTRA_RUNS) | xargs -P 4 -I RUN sh -c ' \
+	  test=$${1%/*}; seed=$${1#*/}; log=$(BENCH_EXTRA_DIR)/$$test.$$seed.log; \
+	  $(BENCH_EXTRA_DIR)/obj/bench +test=$$test +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed \
+	    > $$log 2>&1; status=$$?; \
+	  time=$$(sed -n "s/.*finish at \([^;]*\); walltime \([0-9.]*\) s.*/\1 simulated, \2 s/p" $$log); \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH PASS$$" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "PASS $$test seed $$seed: $$time"; \
+	  else \
+	    echo "FAIL $$test seed $$seed: exit $$status, $$time, log $$log"; \
+	  fi' sh RUN > $(BENCH_EXTRA_DIR)/summary.txt
+	@cat $(BENCH_EXTRA_DIR)/summary.txt
+	@echo "$$(grep -c '^PASS' $(BENCH_EXTRA_DIR)/summary.txt) passed, $$(grep -c '^FAIL' $(BENCH_EXTRA_DIR)/summary.txt) failed"
+	@test $$(grep -c '^PASS' $(BENCH_EXTRA_DIR)/summary.txt) -eq $(words $(BENCH_EXTRA_RUNS))
+
 clean:
 	rm -rf $(BUILD_DIR)
 
