@@ -6,6 +6,12 @@ create_clock -name smp_clk -period 1017.25 [get_ports smp_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 
+# CLOCK-PATH TRANSITION
+# The trees are built to this limit at the slow corner, and the tree builder and
+# the repairs after it hold to it. It keeps register clock pins under 60 ps at
+# the typical corner.
+set_max_transition -clock_path 75 [all_clocks]
+
 # UNCERTAINTY
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -setup 30 [get_clocks smp_clk]

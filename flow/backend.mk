@@ -4,28 +4,43 @@ OPENROAD_BACKEND = openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS
 
 # CLOCK TREE
 # SLVT buffers, with an SLVT driver after each root mux and at each clock port.
-# Against an LVT driver and BUFx24 levels they took 38 ps off the core_clk
-# insertion at the first clock tree. Leaf clusters of 30 flops within 45 um
-# keep the leaf slew near 25 ps at the slow corner. The tree's wires are
-# estimated on M5.
+# The smp_clk and hclk trees are built by the tree builder with leaf clusters of
+# 30 flops within 45 um. The tree's wires are estimated on M5.
 CTS_BUFFERS             = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 CTS_ROOT_BUFFER         = BUFx16f_ASAP7_75t_SL
 CTS_ROOT_DRIVER         = BUFx24_ASAP7_75t_SL
 CTS_CLOCK_GATE          = ICGx2_ASAP7_75t_SL
 CTS_CLUSTER_SIZE        = 30
 CTS_CLUSTER_DIAMETER    = 45
-# The tree builder takes the clock gates for macros and gives them a tree of
-# their own. In clusters of two within 25 um their feed nets stay short, which
-# cut fast-corner hold at global route from -13 ps on 143 endpoints to -7 ps on
-# 15, at the cost of 98 ps of core_clk skew against 77 ps.
 CTS_GATE_CLUSTER_SIZE     = 2
 CTS_GATE_CLUSTER_DIAMETER = 25
+# The core_clk tree is laid out by the script: three trunk repeaters, region
+# drivers over about an eighth of the sinks each, branch buffers over at most
+# six leaf buffers, and leaf buffers over at most 30 flops within 45 um (half
+# perimeter). A clock gate stands in for a branch buffer, or for a region driver
+# when it has more than six leaf buffers, and gates with more than two leaf
+# buffers become ICGx5. Groups whose mean arrival at the slow corner is more than
+# 10 ps early get delay buffers, up to three. With four regions and branches of
+# ten, the trunk's far ends had 156 ps of slew and the large gates' nets up to 80.
+CTS_CORE_REGIONS        = 8
+CTS_TRUNK_REPEATERS     = 3
+CTS_REGION_BUFFER       = BUFx24_ASAP7_75t_SL
+CTS_BRANCH_SIZE         = 6
+CTS_BRANCH_BUFFER       = BUFx16f_ASAP7_75t_SL
+CTS_LEAF_SIZE           = 30
+CTS_LEAF_SPAN           = 45
+CTS_LEAF_BUFFER         = BUFx16f_ASAP7_75t_SL
+CTS_CLOCK_GATE_LARGE    = ICGx5_ASAP7_75t_SL
+CTS_BALANCE_MARGIN      = 10
+CTS_PAD_BUFFER          = BUFx4f_ASAP7_75t_SL
 CTS_WIRE_LAYER          = M5
 CTS_APPLY_NDR           = none
 # Fast-corner hold came out 10 ps below the repair's margin once extracted (run 004).
 HOLD_SLACK_MARGIN       = 25
 HOLD_MAX_BUFFER_PERCENT = 30
 cts_SETTINGS = BACKEND_THREADS CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_DRIVER CTS_CLOCK_GATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
+               CTS_CORE_REGIONS CTS_TRUNK_REPEATERS CTS_REGION_BUFFER CTS_BRANCH_SIZE CTS_BRANCH_BUFFER CTS_LEAF_SIZE CTS_LEAF_SPAN \
+               CTS_LEAF_BUFFER CTS_CLOCK_GATE_LARGE CTS_BALANCE_MARGIN CTS_PAD_BUFFER \
                HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN
 
 # SHIFT MODE

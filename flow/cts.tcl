@@ -11,6 +11,7 @@ set_flow_parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # SCAN ENABLE
 # The resizer leaves a net alone while case analysis holds it, and scan_en (one
@@ -41,29 +42,34 @@ foreach inst [$block getInsts] {
 puts "cts: [expr {[llength $macro_clock_pins] / 2}] macro clock pins taken off their nets"
 
 # CLOCK ROOTS
-# The sample controller is moved beside its port, as the sample registers sit in
-# the west strip and the port would otherwise drive a long wire to it.
-set port_box [[lindex [[$block findBTerm smp_clk] getBPins] 0] getBBox]
-foreach inst [$block getInsts] {
-  if {[string match u_smp_clock_controller.* [$inst getName]]} {
-    $inst setLocation [$port_box xMin] [$port_box yMin]
+# Each functional controller is moved beside its port, so that the pin, the
+# port buffer, the gate, the mux and the root buffer lie within a few microns.
+proc port_location {port} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+foreach {port controller} {smp_clk u_smp_clock_controller core_clk u_core_clock_controller} {
+  lassign [port_location $port] x y
+  foreach inst [$block getInsts] {
+    if {[string match $controller.* [$inst getName]]} {
+      $inst setLocation $x $y
+    }
   }
 }
 
 # A buffer at each functional clock port drives its controller, so that the port
 # meets a buffer and the controller's own flops hang below one.
 foreach port {core_clk smp_clk} {
-  set port_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   insert_buffer -buffer_cell $::env(CTS_ROOT_DRIVER) -net [[[$block findBTerm $port] getNet] getName] \
-    -location [list [ord::dbu_to_microns [$port_box xMin]] [ord::dbu_to_microns [$port_box yMin]]] \
-    -buffer_name u_${port}_port_buffer
+    -location [lmap value [port_location $port] {ord::dbu_to_microns $value}] -buffer_name u_${port}_port_buffer
 }
 
 # Each mux gets a root buffer beside it, so that a strong cell drives the trunk.
 # Its type must be missing from the tree's buffer list, or the tree builder takes
 # the net as built already (CTS-0105) and leaves it alone.
 set clock_root_cells {}
-set tree_nets {}
+set root_nets {}
 foreach {mux root_buffer} {
   u_core_clock_controller.u_mux.u_cell u_core_clock_root_buffer
   u_smp_clock_controller.u_mux.u_cell u_smp_clock_root_buffer
@@ -73,15 +79,13 @@ foreach {mux root_buffer} {
   set buffer [insert_buffer -buffer_cell $::env(CTS_ROOT_DRIVER) -net [[[$mux_inst findITerm Y] getNet] getName] \
     -location [lmap value [$mux_inst getLocation] {ord::dbu_to_microns $value}] -buffer_name $root_buffer]
   set buffer_inst [$block findInst [get_full_name $buffer]]
-  lappend tree_nets [[$buffer_inst findITerm Y] getNet]
+  lappend root_nets [[$buffer_inst findITerm Y] getNet]
   lappend clock_root_cells $mux [$buffer_inst getName]
 }
 
 # CLOCK CELLS
 # The controllers' gates and muxes and the hclk mux move to SLVT, and the gates
-# that synthesis inserted to a stronger SLVT gate. At the first clock tree this
-# took about 24 ps off the latest core_clk sinks, which sit behind those gates.
-set db [ord::get_db]
+# that synthesis inserted to a stronger SLVT gate.
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   set name [$inst getName]
@@ -94,9 +98,234 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The scan enable buffers, the moved controller and the port and root buffers
-# are legalized. The tree builder would move the roots to the middle of their trees,
-# so they are then held in place.
+# CORE_CLK TREE
+# The tree is laid out here rather than by the tree builder, whose own tree had
+# six levels and left the gated branches late. Below the root buffer stand trunk
+# repeaters, region drivers, branch buffers and leaf buffers, each at the
+# centroid of what it drives. A clock gate takes the place of a branch buffer,
+# or of a region driver when it has many flops, so that gated flops and SRAMs
+# see the same four stages as the others.
+proc microns {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+proc centroid {items} {
+  set x 0.0
+  set y 0.0
+  set total 0.0
+  foreach item $items {
+    lassign $item key item_x item_y weight
+    set x [expr {$x + $item_x * $weight}]
+    set y [expr {$y + $item_y * $weight}]
+    set total [expr {$total + $weight}]
+  }
+  return [list [expr {$x / $total}] [expr {$y / $total}]]
+}
+
+# Halves a list of {key x y weight} across its longer side until every part
+# weighs at most limit and spans at most span um (half perimeter).
+proc bisect {items limit span} {
+  set weight 0.0
+  set x0 Inf
+  set y0 Inf
+  set x1 -Inf
+  set y1 -Inf
+  foreach item $items {
+    lassign $item key x y item_weight
+    set weight [expr {$weight + $item_weight}]
+    set x0 [expr {min($x0, $x)}]
+    set y0 [expr {min($y0, $y)}]
+    set x1 [expr {max($x1, $x)}]
+    set y1 [expr {max($y1, $y)}]
+  }
+  if {[llength $items] < 2 || ($weight <= $limit && $x1 - $x0 + $y1 - $y0 <= $span)} {
+    return [list $items]
+  }
+  set sorted [lsort -real -index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}] $items]
+  set half 0.0
+  set cut 0
+  foreach item $sorted {
+    set half [expr {$half + [lindex $item 3]}]
+    incr cut
+    if {$half >= $weight / 2} {
+      break
+    }
+  }
+  set cut [expr {min($cut, [llength $sorted] - 1)}]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
+    [bisect [lrange $sorted $cut end] $limit $span]]
+}
+
+proc place_clock_cell {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] - [$master getWidth] / 2}] \
+    [expr {[ord::microns_to_dbu $y] - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+# A clock buffer at a point, between the net of the given loads and the loads.
+proc add_clock_buffer {cell name loads x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set input_net [[lindex $loads 0] getNet]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  place_clock_cell $inst $x $y
+  return $inst
+}
+
+# Leaf buffers below a net, one for each group of its flops. Returns
+# {input x y 1} items for the level above.
+set leaf_count 0
+proc add_leaves {flops} {
+  global leaf_count
+  set items {}
+  foreach group [bisect $flops $::env(CTS_LEAF_SIZE) $::env(CTS_LEAF_SPAN)] {
+    lassign [centroid $group] x y
+    set inst [add_clock_buffer $::env(CTS_LEAF_BUFFER) u_core_clock_leaf_$leaf_count [lmap item $group {lindex $item 0}] $x $y]
+    incr leaf_count
+    lappend items [list [$inst findITerm A] $x $y 1]
+  }
+  return $items
+}
+
+set core_root_inst [$block findInst [lindex $clock_root_cells 1]]
+set core_root_net [lindex $root_nets 0]
+
+# Sinks of the root: flops, clock gates counted by their flops, and the SRAMs.
+set units {}
+set gate_flops [dict create]
+foreach iterm [$core_root_net getITerms] {
+  if {[$iterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set flops {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load getIoType] eq "INPUT"} {
+        lappend flops [list $load {*}[microns $load] 1]
+      }
+    }
+    dict set gate_flops $iterm $flops
+    lappend units [list $iterm {*}[centroid $flops] [llength $flops]]
+  } else {
+    lappend units [list $iterm {*}[microns $iterm] 1]
+  }
+}
+set core_macro_pins {}
+foreach {iterm net} $macro_clock_pins {
+  if {[$net getName] in [list [$core_root_net getName] [[[[$block findInst u_core_clock_controller.u_mux.u_cell] findITerm Y] getNet] getName]]} {
+    $iterm connect $core_root_net
+    lappend units [list $iterm {*}[microns $iterm] 1]
+    lappend core_macro_pins $iterm
+  }
+}
+set total [tcl::mathop::+ {*}[lmap unit $units {lindex $unit 3}]]
+
+# Regions of equal weight. In each, free flops go to leaf buffers below branch
+# buffers, and each SRAM gets a leaf buffer of its own. A clock gate with at most
+# CTS_BRANCH_SIZE leaf buffers stands in for a branch buffer, at the centroid of
+# its leaf buffers. A larger one stands in for a region driver on the trunk, and
+# drives branch buffers of its own.
+proc add_branches {leaves name} {
+  set items {}
+  set count 0
+  foreach group [bisect $leaves $::env(CTS_BRANCH_SIZE) Inf] {
+    lassign [centroid $group] x y
+    set inst [add_clock_buffer $::env(CTS_BRANCH_BUFFER) ${name}_$count [lmap item $group {lindex $item 0}] $x $y]
+    lappend items [list [$inst findITerm A] $x $y 1]
+    incr count
+  }
+  return $items
+}
+
+set region_count 0
+set region_units {}
+set branch_units {}
+set trunk_gates {}
+foreach region [bisect $units [expr {1.05 * $total / $::env(CTS_CORE_REGIONS)}] Inf] {
+  set flops {}
+  set leaves {}
+  set region_loads {}
+  foreach unit $region {
+    set iterm [lindex $unit 0]
+    if {[dict exists $gate_flops $iterm]} {
+      set gate [$iterm getInst]
+      set gate_leaves [add_leaves [dict get $gate_flops $iterm]]
+      if {[llength $gate_leaves] > $::env(CTS_BRANCH_SIZE)} {
+        set gate_branches [add_branches $gate_leaves u_core_clock_branch_[llength $trunk_gates]g]
+        lappend branch_units {*}[lmap item $gate_branches {lindex $item 0}]
+        place_clock_cell $gate {*}[centroid $gate_branches]
+        $gate swapMaster [$db findMaster $::env(CTS_CLOCK_GATE_LARGE)]
+        lappend trunk_gates $iterm
+        lappend region_units $iterm
+        continue
+      }
+      if {[llength $gate_leaves] > 2} {
+        $gate swapMaster [$db findMaster $::env(CTS_CLOCK_GATE_LARGE)]
+      }
+      place_clock_cell $gate {*}[centroid $gate_leaves]
+      lappend region_loads [list $iterm {*}[centroid $gate_leaves] 1]
+      lappend branch_units $iterm
+    } elseif {$iterm in $core_macro_pins} {
+      lappend leaves {*}[add_leaves [list $unit]]
+    } else {
+      lappend flops $unit
+    }
+  }
+  lappend leaves {*}[add_leaves $flops]
+  set branches [add_branches $leaves u_core_clock_branch_$region_count]
+  lappend branch_units {*}[lmap item $branches {lindex $item 0}]
+  lappend region_loads {*}$branches
+  lassign [centroid $region_loads] x y
+  set inst [add_clock_buffer $::env(CTS_REGION_BUFFER) u_core_clock_region_$region_count \
+    [lmap item $region_loads {lindex $item 0}] $x $y]
+  lappend region_units [$inst findITerm A]
+  puts [format "cts: core_clk region %d at (%.1f, %.1f): %d sinks, %d branch buffers, %d clock gates" \
+    $region_count $x $y [tcl::mathop::+ {*}[lmap unit $region {lindex $unit 3}]] [llength $branches] \
+    [expr {[llength $region_loads] - [llength $branches]}]]
+  incr region_count
+}
+foreach iterm $trunk_gates {
+  puts "cts: core_clk clock gate [[$iterm getInst] getName] drives branch buffers from the trunk"
+}
+
+# The trunk: a repeater for each group of region drivers and large gates,
+# halfway between the root buffer and the group's centroid.
+set trunk_nets {}
+set trunk_items [lmap unit $region_units {list $unit {*}[microns $unit] 1}]
+set trunk_count 0
+foreach group [bisect $trunk_items [expr {[llength $trunk_items] / double($::env(CTS_TRUNK_REPEATERS))}] Inf] {
+  lassign [centroid $group] x y
+  lassign [microns [$core_root_inst findITerm Y]] root_x root_y
+  set inst [add_clock_buffer $::env(CTS_REGION_BUFFER) u_core_clock_trunk_$trunk_count [lmap item $group {lindex $item 0}] \
+    [expr {($x + $root_x) / 2}] [expr {($y + $root_y) / 2}]]
+  lappend trunk_nets [[$inst findITerm Y] getNet]
+  incr trunk_count
+}
+puts "cts: core_clk tree has $leaf_count leaf buffers"
+
+# The trunk and the region nets get double width and spacing.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach unit $region_units {
+  set output [[$unit getInst] findITerm [expr {[[$unit getMTerm] getName] eq "CLK" ? "GCLK" : "Y"}]]
+  assign_ndr -ndr clock_trunk -net [[$output getNet] getName]
+}
+foreach net [concat [list $core_root_net] $trunk_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# The scan enable buffers, the moved controllers, the clock gates and the new
+# buffers are legalized. The tree builder would move the roots to the middle of
+# their trees, so they are then held in place.
 detailed_placement
 foreach gate {u_core_clock_controller.u_gate.u_cell u_smp_clock_controller.u_gate.u_cell} {
   lappend clock_root_cells $gate
@@ -105,16 +334,26 @@ foreach name $clock_root_cells {
   [$block findInst $name] setPlacementStatus FIRM
 }
 
-# CLOCK TREES
-# Trees are built below the root buffers, below each clock gate that synthesis
-# inserted, and on scan_clk to the three muxes. The ports' short nets to the
-# controllers stay as they are.
-lappend tree_nets [[$block findBTerm scan_clk] getNet]
+# OTHER CLOCK TREES
+# Trees are built below the other root buffers, below the clock gates that they
+# drive, and on scan_clk to the three muxes. The core_clk nets are held while
+# the tree builder runs. Its wire repair (-repair_clock_nets) is left out, since
+# it buffered the core_clk trunk again, and the smp_clk and hclk trees came out
+# the same without it.
+set core_nets [list $core_root_net]
+set tree_nets [lrange $root_nets 1 end]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] && ![string match u_*_clock_controller.* [$inst getName]]} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^u_core_clock_(trunk|region|branch|leaf)_} $name] || ([string match ICG* $master] && [dict exists $gate_flops [$inst findITerm CLK]])} {
+    lappend core_nets [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+  } elseif {[string match ICG* $master] && ![string match u_*_clock_controller.* $name]} {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
   }
 }
+lappend tree_nets [[$block findBTerm scan_clk] getNet]
+set core_net_names [lmap net $core_nets {$net getName}]
+set_dont_touch [get_nets $core_net_names]
 clock_tree_synthesis \
   -clk_nets [lmap net $tree_nets {$net getName}] \
   -buf_list $::env(CTS_BUFFERS) \
@@ -124,8 +363,8 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -macro_clustering_size $::env(CTS_GATE_CLUSTER_SIZE) \
   -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER) \
-  -apply_ndr $::env(CTS_APPLY_NDR) \
-  -repair_clock_nets
+  -apply_ndr $::env(CTS_APPLY_NDR)
+unset_dont_touch [get_nets $core_net_names]
 
 foreach name $clock_root_cells {
   [$block findInst $name] setPlacementStatus PLACED
@@ -169,9 +408,12 @@ proc net_driver_location {net} {
   return [lrange [$driver getAvgXY] 1 2]
 }
 
-# Each macro clock pin joins the nearest leaf net of its own tree.
+# The other macro clock pins join the nearest leaf net of their own tree.
 set leaf_cache [dict create]
 foreach {iterm root} $macro_clock_pins {
+  if {$iterm in $core_macro_pins} {
+    continue
+  }
   set root_name [$root getName]
   if {![dict exists $leaf_cache $root_name]} {
     dict set leaf_cache $root_name [tree_leaf_nets $root]
@@ -205,6 +447,66 @@ estimate_parasitics -placement
 # LEGALIZE THE TREE
 detailed_placement
 estimate_parasitics -placement
+
+# CORE_CLK BALANCE
+# Each region driver, then each branch buffer and clock gate, whose sinks arrive
+# on average more than CTS_BALANCE_MARGIN ps before the latest such group at the
+# slow corner gets a delay buffer in front of it, up to three in a row.
+proc sinks_below {input} {
+  set inst [$input getInst]
+  set pins {}
+  set pending [list [[$inst findITerm [expr {[[$input getMTerm] getName] eq "CLK" ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$load findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$load findITerm GCLK] getNet]
+      } else {
+        lappend pins [sta::find_pin "[$load getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+set pad_count 0
+foreach inputs [list $region_units $branch_units] {
+  set groups [lmap input $inputs {sinks_below $input}]
+  for {set round 0} {$round < 3} {incr round} {
+    set means [lmap pins $groups {mean_arrival $pins}]
+    set target [tcl::mathfunc::max {*}$means]
+    set padded 0
+    foreach input $inputs mean $means {
+      if {$mean < $target - $::env(CTS_BALANCE_MARGIN)} {
+        add_clock_buffer $::env(CTS_PAD_BUFFER) u_core_clock_pad_$pad_count [list $input] {*}[microns $input]
+        incr pad_count
+        incr padded
+      }
+    }
+    puts [format "cts: balance round %d, latest group %.1f ps, %d delay buffers" $round $target $padded]
+    if {!$padded} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
 write_clock_report $build_dir/5_cts_clock_before_repair.rpt
 
 # TIMING REPAIR

@@ -50,12 +50,21 @@ set block [ord::get_db_block]
 puts "database: $odb_file"
 
 # CONSTRAINTS
-# The registers behind the held root gates are clocked only once
-# time_through_held_gates has run, so the SDC is read twice, as in the flow.
+# Insertion, skew and the cell mix are judged in the functional mode. Clock slew
+# is judged in every mode, and a session reads one mode only, so the script runs
+# itself again with CHECK_SLEW_MODE set for the test modes. The registers behind
+# the held root gates are clocked only once time_through_held_gates has run, so
+# the SDC is read twice, as in the flow.
+set mode func
+set slew_only [info exists ::env(CHECK_SLEW_MODE)]
+if {$slew_only} {
+  set mode $::env(CHECK_SLEW_MODE)
+}
+puts "mode: $mode"
 set ::clock_tree_built 1
-read_sdc constraints/oeq_func.sdc
+read_sdc constraints/oeq_$mode.sdc
 time_through_held_gates
-read_sdc constraints/oeq_func.sdc
+read_sdc constraints/oeq_$mode.sdc
 
 # PARASITICS
 # The flow extracts one SPEF beside the routed database and reads it at every
@@ -82,6 +91,112 @@ if {[file exists $spef_file]} {
   } else {
     estimate_parasitics -placement
     puts "parasitics: estimate_parasitics -placement (no $spef_file, no global route)"
+  }
+}
+
+# CLOCK SLEW
+# Every pin that the clocks reach, from the ports through the controllers,
+# buffers, gates and muxes to the register and SRAM clock pins, is held to the
+# SDC's clock-path limit at the slow and fast corners. The register and SRAM
+# clock pins are also held to the sign-off bar of 60 ps at the typical corner.
+proc slew_summary {pins corner limit} {
+  set scene [sta::find_scene $corner]
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin $pins {
+    set pin_worst 0.0
+    foreach vertex [$pin vertices] {
+      foreach edge {rise fall} {
+        set pin_worst [expr {max($pin_worst, [$vertex slew_scenes_string $edge [list $scene] max 0 3])}]
+      }
+    }
+    if {$pin_worst > $limit} {
+      incr over
+    }
+    if {$pin_worst > $worst} {
+      set worst $pin_worst
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  return [list $worst $worst_pin $over]
+}
+
+set tree_pins {}
+set sink_pins {}
+foreach pin [concat [get_pins *] [lmap port [get_ports *] {sta::get_port_pin $port}]] {
+  if {[sta::is_clock $pin]} {
+    lappend tree_pins $pin
+    if {[get_property $pin is_register_clock]} {
+      lappend sink_pins $pin
+    }
+  }
+}
+
+set sdc_file [file tempfile sdc_name .sdc]
+close $sdc_file
+write_sdc $sdc_name
+set channel [open $sdc_name]
+set sdc_limits {}
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_max_transition -clock_path ([0-9.]+)} $line -> value]} {
+    lappend sdc_limits $value
+  }
+}
+close $channel
+file delete $sdc_name
+# The check must be seen to fail: a lower limit here makes the trees miss it.
+if {[info exists ::env(CHECK_CLOCK_SLEW_LIMIT_PS)]} {
+  set sdc_limits [list $::env(CHECK_CLOCK_SLEW_LIMIT_PS)]
+  puts "clock slew limit set to $::env(CHECK_CLOCK_SLEW_LIMIT_PS) ps by CHECK_CLOCK_SLEW_LIMIT_PS"
+}
+if {![llength $tree_pins]} {
+  fail clock_slew_$mode "no clock pins found" "a built tree is needed"
+} elseif {![llength $sdc_limits]} {
+  fail clock_slew_$mode "the SDC sets no max_transition -clock_path" "a clock-path limit is needed"
+} else {
+  set slew_limit [expr {double([tcl::mathfunc::min {*}$sdc_limits])}]
+  puts [format "clock slew limit: %.1f ps from the SDC's max_transition, at the slow and fast corners" $slew_limit]
+  foreach corner {slow fast} {
+    lassign [slew_summary $tree_pins $corner $slew_limit] slew pin over
+    judge clock_slew_${mode}_$corner $slew $slew_limit ps \
+      [format "%.1f ps at %s, %d of %d clock pins over" $slew $pin $over [llength $tree_pins]]
+  }
+}
+set sink_slew_limit 60.0
+if {![llength $sink_pins]} {
+  fail sink_slew_${mode}_typical "no register clock pins found" "a built tree is needed"
+} else {
+  lassign [slew_summary $sink_pins typical $sink_slew_limit] slew pin over
+  judge sink_slew_${mode}_typical $slew $sink_slew_limit ps \
+    [format "%.1f ps at %s, %d of %d register and SRAM clock pins over" $slew $pin $over [llength $sink_pins]]
+}
+
+if {$slew_only} {
+  puts "slew check: $mode done"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# Each test mode in a session of its own, whose verdicts are taken over here.
+foreach other {shift capture} {
+  set ::env(CHECK_SLEW_MODE) $other
+  catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} output
+  unset ::env(CHECK_SLEW_MODE)
+  set finished 0
+  foreach line [split $output \n] {
+    if {[regexp {^(PASS|FAIL) } $line]} {
+      puts $line
+      if {[string match FAIL* $line]} {
+        incr failures
+      }
+    }
+    if {$line eq "slew check: $other done"} {
+      set finished 1
+    }
+  }
+  if {!$finished} {
+    fail clock_slew_$other "the $other mode session did not finish" "every mode must be read"
+    puts [join [lrange [split $output \n] end-5 end] \n]
   }
 }
 
@@ -201,69 +316,6 @@ set utilization [expr {100.0 * $used_area / $l_area}]
 set floorplan_utilization [expr {100.0 * [dict get $outline utilization]}]
 puts [format "INFO utilization: %.1f%% of the L (%.0f of %.0f um2), %.1f%% at the floorplan, no limit on the growth" \
   $utilization $used_area $l_area $floorplan_utilization]
-
-# CLOCK SLEW
-# Every pin that the clocks reach, from the ports through the controllers,
-# buffers, gates and muxes to the register and SRAM clock pins.
-proc worst_slew {pins corner} {
-  set scene [sta::find_scene $corner]
-  set worst 0.0
-  set worst_pin ""
-  foreach pin $pins {
-    foreach vertex [$pin vertices] {
-      foreach edge {rise fall} {
-        set slew [$vertex slew_scenes_string $edge [list $scene] max 0 3]
-        if {$slew > $worst} {
-          set worst $slew
-          set worst_pin [get_full_name $pin]
-        }
-      }
-    }
-  }
-  return [list $worst $worst_pin]
-}
-
-set tree_pins {}
-foreach pin [concat [get_pins *] [lmap port [get_ports *] {sta::get_port_pin $port}]] {
-  if {[sta::is_clock $pin]} {
-    lappend tree_pins $pin
-  }
-}
-
-# The SDC's clock-path limit binds at slow and fast. It sets none today, and
-# then the sign-off bar of 60 ps at the typical corner applies.
-set sdc_file [file tempfile sdc_name .sdc]
-close $sdc_file
-write_sdc $sdc_name
-set channel [open $sdc_name]
-set sdc_limits {}
-foreach line [split [read $channel] \n] {
-  if {[regexp {^set_max_transition -clock_path ([0-9.]+)} $line -> value]} {
-    lappend sdc_limits $value
-  }
-}
-close $channel
-file delete $sdc_name
-if {[llength $sdc_limits]} {
-  set slew_limit [expr {double([tcl::mathfunc::min {*}$sdc_limits])}]
-  set slew_corners {slow fast}
-  puts [format "clock slew limit: %.1f ps from the SDC's max_transition, at the slow and fast corners" $slew_limit]
-} else {
-  set slew_limit 60.0
-  set slew_corners {typical}
-  puts "clock slew limit: 60 ps at the typical corner (sign-off bar), the SDC sets no max_transition"
-}
-foreach corner {slow fast typical} {
-  lassign [worst_slew $tree_pins $corner] slew pin
-  set figure [format "%.1f ps at %s (%d clock pins)" $slew $pin [llength $tree_pins]]
-  if {![llength $tree_pins]} {
-    fail clock_slew_$corner "no clock pins found" "a built tree is needed"
-  } elseif {$corner in $slew_corners} {
-    judge clock_slew_$corner $slew $slew_limit ps $figure
-  } else {
-    puts "INFO clock_slew_$corner: $figure, no limit at this corner"
-  }
-}
 
 if {$failures} {
   puts "targets check: $failures failures"
