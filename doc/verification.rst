@@ -401,7 +401,9 @@ Coverage of the design review
    * - DR1
      - ``delays`` (delay_max against the model, delay_zero up to its capture)
    * - DR2
-     - ``bands`` (band 1 silent), ``resets_smp`` (band 1 disabled)
+     - ``bands`` (band 1 silent), ``resets_smp`` (band 1 disabled), and
+       outside CI ``dr2_cases`` (zero_capture, near_singular) and
+       ``cut_sets`` (band1_silent_loaded)
    * - DR3
      - ``resets_core``, ``resets_smp``, ``resets_hclk``
    * - DR4, R3
@@ -427,20 +429,91 @@ netlist checks below, which also cover DR8.
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-The runs were cut to what the simulation speed allows. These are not run
-by the bench:
+The runs were cut to what the simulation speed allows. The nine runs
+together use 24 to 38 s of the 40 s that sign-off gives the bench, so the
+following tests run as ``make bench-extra`` outside CI (section Runs outside
+CI below) and not as bench runs:
 
 * the cases near_singular, zero_capture and band1_silent_loaded, and the
-  coefficients of delay_zero, phase1 to phase3 and trigger_later (their
-  captures are checked),
+  coefficients of delay_zero, phase1 to phase3 and trigger_later,
 * core_rst_n and smp_rst_n in the solve step, and smp_rst_n in the stream
   step,
-* a full set after a set cut by hresetn or ABORT, and a full set under
-  back-pressure that is compared with the model,
+* a full set after a set cut by hresetn or ABORT, and full sets under
+  back-pressure that are compared with the model,
+* each reset at its minimum length, alone and together, from random start
+  states and across step changes and FIFO transfers.
+
+Not run anywhere:
+
+* the solve handshakes, the change from solve to stream, the stream's final
+  acknowledge and a window read, each under a reset sweep (75 to 135 us of
+  simulated time per trial),
 * shift mode and scan. A run that pulses scan_clk while scan_en is 1 would
   shift the chains of the stitched netlist, which the RTL lacks, so the
   gate-level runs of the same bench would fail. The controllers' pulse pairs
   are checked only for the core_clk domain, through window reads.
+
+Runs outside CI
+~~~~~~~~~~~~~~~
+
+``make bench-extra`` builds the bench with Verilator as sign-off does, with
+the project's SRAM models, and runs twelve runs four at a time from random
+start states. Every reset is 32 ns long, the minimum of the interface
+notes. After each reset the run checks STATUS, IRQ_STATUS, irq,
+UPDATE_COUNT and CAPTURE_INDEX, starts again at once and checks the capture
+of that update. Full sets are compared with the model from beat 0 under six
+coef_ready patterns (alternating, one cycle in three, 16 low then one high,
+beats 0, 1, 19, 20, 38 and 39 held back 37 cycles, random at 10%, and beat 0
+held 3,000 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+     - simulated time
+   * - ``dr2_cases``
+     - zero_capture (FAIL0 and FAIL1, no beats) and near_singular (FAIL0
+       only, solve RAM 1 read back in full) against the model
+     - 272 us
+   * - ``phase_coefs``
+     - phase2 and phase3, full sets against the model under back-pressure
+     - 273 us
+   * - ``late_resets``
+     - core_rst_n in the solve step, then delay_zero in full; smp_rst_n in
+       the solve step, then trigger_later in full; smp_rst_n in the stream
+       after beat 13, then phase1 in full
+     - 818 us
+   * - ``late_gram``
+     - each reset while Gram band 1 and solve band 0 run together, then
+       workload in full
+     - 352 us
+   * - ``cut_sets``
+     - a set cut by hresetn after beat 14, then band1_disabled in full; a
+       set cut by ABORT after beat 16, then band1_silent_loaded in full
+     - 460 us
+   * - ``reset_random``, seeds 1 to 3
+     - 24 updates each cut at a random time up to 20 us after START by one
+       of the seven reset combinations, then band0_disabled in full
+     - 410 to 473 us
+   * - ``sweep_fifo``
+     - the seven reset combinations at 16 offsets of a quarter ns over four
+       smp_clk cycles of a running capture, then a full update
+     - 890 us
+   * - ``sweep_capture_end``, ``sweep_extract``, ``sweep_gram``
+     - each reset alone and all three, at 25 to 32 offsets around the step
+       changes from capture to extract, from band 0 to band 1 and from
+       extract to Gram
+     - 1.36 to 1.88 ms
+
+All twelve pass, in 3 min 21 s on four cores. The step sweeps are placed
+from one measured run of STATUS reads, so their timing is known to about
+8 ns, and a run fails if a step moves out of its measured window. The
+FIFO sweep checks data only through the full update at its end and the next
+capture's CAPTURE_INDEX. Each comparison was seen to fail on a changed
+expected value, and ``sweep_extract``, ``sweep_fifo`` and ``reset_random``
+each catch a mutant of the sign-off draw when run against it. The runs catch
+none of the nine survivors listed under Mutation score.
 
 Faulty inputs
 ~~~~~~~~~~~~~
@@ -718,11 +791,11 @@ Results
        test_domain 00 or 11, and no runt on the hclk root when test_mode
        changes under reset.
    * - xcheck
-     - the same
-     - Fails with 1,274 errors, because coef_first, coef_last and
-       coef_enable stay X while coef_valid is 0 after the reset. hreadyout,
-       hresp, irq and coef_valid are known throughout, and ID reads
-       0x4F455131.
+     - ``1_synth.v`` of runs/005
+     - Pass: 1,277 core_clk and 300 hclk cycles with no unknown control
+       output, and ID reads 0x4F455131. On runs/004's netlist it failed with
+       1,274 errors, because coef_first, coef_last and coef_enable stayed X
+       while coef_valid was 0 after the reset, which the RTL now prevents.
    * - scan_shift
      - ``build/oeq/6_final.v`` of runs/004 and its ``scan_chains.txt``
      - Pass: 16 chains of 462 and 463 flops, 7,405 flops in all, with the
