@@ -117,7 +117,8 @@ check-targets: finish
 	  grep -q "^targets check:" $$log || tail -n 5 $$log; echo "FAIL: targets check, log in $$log"; exit 1; \
 	fi
 
-# The targets check must reject smp_clk, which meets 350 ps, against an insertion limit of 100 ps.
+# The targets check must reject smp_clk, which meets 350 ps, against an insertion limit of 100 ps,
+# and the clock trees against a clock-path slew limit of 40 ps.
 check-targets-fails: finish
 	@mkdir -p $(BUILD_DIR)/logs
 	@if CHECK_INSERTION_LIMIT_PS=100 $(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl \
@@ -127,6 +128,13 @@ check-targets-fails: finish
 	grep "^FAIL insertion_smp_clk: .* (100 ps)$$" $(BUILD_DIR)/logs/targets_check_low_limit.log || \
 	  { echo "FAIL: the targets check failed for another reason"; tail -n 5 $(BUILD_DIR)/logs/targets_check_low_limit.log; exit 1; }; \
 	echo "targets check rejected the lowered insertion limit"
+	@if CHECK_CLOCK_SLEW_LIMIT_PS=40 $(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl \
+	    > $(BUILD_DIR)/logs/targets_check_low_slew.log 2>&1; then \
+	  echo "FAIL: the targets check passed a clock-path slew limit of 40 ps"; exit 1; \
+	fi; \
+	grep "^FAIL clock_slew_func_slow: .* (40.0 ps)$$" $(BUILD_DIR)/logs/targets_check_low_slew.log || \
+	  { echo "FAIL: the targets check failed for another reason"; tail -n 5 $(BUILD_DIR)/logs/targets_check_low_slew.log; exit 1; }; \
+	echo "targets check rejected the lowered clock-path slew limit"
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb --out $(BUILD_DIR)/signoff_early

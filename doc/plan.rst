@@ -543,13 +543,27 @@ Clock trees
 
 Each functional clock port drives an SLVT BUFx24 beside the pin, and that
 buffer drives the domain's controller. The controller's gate and mux are SLVT
-cells, and an SLVT BUFx24 after the mux drives the trunk. The trees below use
-SLVT BUFx12f and BUFx16f, with leaf clusters of at most 30 flops within
-45 um, estimated on M5. The clock gates that synthesis inserts become SLVT
-ICGx2, since the latest core_clk sinks sit below them. The tree builder would
-put the SRAMs on a macro tree of their own, so their clock pins are taken off
-before the tree is built and each joins the nearest leaf net of the register
-tree afterwards (DR11).
+cells, and an SLVT BUFx24 after the mux drives the tree. core_clk enters on
+the south edge at x = 121.5 um, below the centroid of its 6,500 register and
+12 SRAM clock pins, and its controller and root buffer are placed beside the
+pin by script.
+
+The core_clk tree is laid out by script rather than by the tree builder. The
+root buffer drives three trunk repeaters, each halfway to its group of sinks.
+They drive eleven region drivers (SLVT BUFx24) and six large clock gates
+(ICGx5), each placed at the centroid of about an eighth of the sinks. Below
+these, branch buffers (BUFx16f) serve at most six leaf buffers, and a small
+clock gate takes a branch buffer's place at the centroid of its leaves. Leaf
+buffers serve at most 30 flops within 45 um, and each SRAM has a leaf of its
+own (DR11). Every sink, gated or not, is four stages below the root buffer.
+Small delay buffers hold the groups within 10 ps of each other at the slow
+corner. The trunk and region nets carry a rule of double width and spacing.
+The smp_clk, hclk and scan_clk trees are built by the tree builder with SLVT
+BUFx12f and BUFx16f and leaf clusters of 30 flops within 45 um.
+
+The trees are built to a clock-path slew of 75 ps at the slow corner, which
+the SDC sets, so that the repairs after the tree hold to it too. That limit
+keeps the register clock pins under 60 ps at the typical corner.
 
 Insertion is measured from the clock pin through the controller to every
 register and macro clock pin, at the slow corner, and must not exceed 350 ps
@@ -568,4 +582,5 @@ a failing test, and the change is recorded with that reason.
 The outline at freeze is the L of this plan at 52% utilization, with a
 bounding box of 264.870 x 176.580 um (46,770.7 um2) on the placement grid and
 the notch above x = 158.922 um and y = 97.200 um. The L itself covers
-38,360.6 um2.
+38,360.6 um2. Later syntheses keep this box, so the floorplan's utilization
+follows the netlist (51.9% for the netlist of runs/005).
