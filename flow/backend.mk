@@ -57,11 +57,23 @@ ROUTE_LAYER_ADJUSTMENT = M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 ROUTE_OVERFLOW_LIMIT   = 200
 ROUTE_END_ITERATION    = 64
 ROUTE_DRC_ROUNDS       = 2
+# Run 004's pins over the slew limit had up to 1.28 times their global-route slew once extracted
+# (place7412/A, 320 to 409 ps) and 1.2 times the net load, so repair aims under 1/1.28 and 1/1.2 of the limits.
+ROUTE_SLEW_MARGIN      = 25
+ROUTE_CAP_MARGIN       = 20
 route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION ROUTE_DRC_ROUNDS \
                  HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN CTS_WIRE_LAYER
 
 # ECO
-eco_SETTINGS = BACKEND_THREADS HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN ROUTE_END_ITERATION
+# The eco's new wires are estimated on the global route as well, so it repairs
+# to the routing margins. Nets on cells within the halo of a new or resized cell
+# are routed again, as the new cell can block their pins' access points.
+ECO_NEIGHBOUR_HALO = 0.2
+# The eco times on the routed layout's extraction, whose fast hold matched
+# sign-off's in run 004 (4.4 ps), so its hold margin covers only the new and rerouted wires.
+ECO_HOLD_MARGIN    = 10
+eco_SETTINGS = BACKEND_THREADS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_NEIGHBOUR_HALO ECO_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT \
+               SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN CTS_WIRE_LAYER ROUTE_END_ITERATION ROUTE_DRC_ROUNDS
 
 # FINISH
 # Filler only, since decap cells placed after routing can break spacing to the
@@ -69,9 +81,9 @@ eco_SETTINGS = BACKEND_THREADS HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_
 # The SRAM and register file views have no layout, so their cells stay empty in the GDS.
 FILL_CELLS      = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
-# The eco stage stops in detailed routing with DRT-1231 (a pin of an untouched
-# net without an access point), so the finish starts from the routed database.
-FINISH_SOURCE  ?= route
+# The finish starts from the eco stage's database, which has the slew and hold
+# repairs on extracted parasitics.
+FINISH_SOURCE  ?= eco
 finish_SETTINGS = BACKEND_THREADS FILL_CELLS FINISH_SOURCE
 
 # HANDOFF
@@ -119,13 +131,36 @@ route: shift
 	  $(BUILD_DIR)/5_1_shift.odb \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
 
-# Repairs the slew and timing misses that extraction shows on the routed database.
-# FINISH_SOURCE=eco puts it ahead of the finish.
+# Repairs the slew and timing misses that extraction shows on the routed database,
+# one session a mode as in the route stage. Detailed routing gets up to three
+# sessions, since the router can stop with DRT-1231 and the nets around that pin
+# are then unrouted for the next. FINISH_SOURCE=route leaves the stage out of the finish.
+ECO_STAGE   = STAGE_SETTINGS="$(call settings,eco)" $(STAGE)
+ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
+              $(BUILD_DIR)/5_2_route.spef
 eco: route
-	@STAGE_SETTINGS="$(call settings,eco)" $(STAGE) eco $(BUILD_DIR)/5_3_eco.odb \
-	  $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
-	  $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef \
+	@ECO_STEP=repair $(ECO_STAGE) eco_func $(BUILD_DIR)/5_3_eco_func.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_2_route.odb \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
+	@ECO_STEP=hold ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/5_3_eco_func.odb \
+	  $(ECO_STAGE) eco_shift $(BUILD_DIR)/5_3_eco_shift.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco_func.odb \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
+	@ECO_STEP=hold ECO_MODE=capture ECO_INPUT=$(BUILD_DIR)/5_3_eco_shift.odb \
+	  $(ECO_STAGE) eco_capture $(BUILD_DIR)/5_3_eco_capture.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco_shift.odb \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
+	@rm -f $(BUILD_DIR)/5_3_eco_retry*.odb
+	@ECO_STEP=route $(ECO_STAGE) eco $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco_capture.odb \
+	  -- bash -c 'export ECO_INPUT=$(BUILD_DIR)/5_3_eco_capture.odb; \
+	  for ECO_ROUTE_ATTEMPT in 1 2 3; do \
+	    export ECO_ROUTE_ATTEMPT; $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl && exit 0; \
+	    test -f $(BUILD_DIR)/5_3_eco_retry.odb || exit 1; \
+	    ECO_INPUT=$(BUILD_DIR)/5_3_eco_retry_$$ECO_ROUTE_ATTEMPT.odb; mv $(BUILD_DIR)/5_3_eco_retry.odb $$ECO_INPUT; \
+	  done; exit 1'
+	@for mode in shift capture; do \
+	  ECO_STEP=report ECO_MODE=$$mode ECO_INPUT=$(BUILD_DIR)/5_3_eco.odb \
+	  $(ECO_STAGE) eco_$${mode}_extracted $(BUILD_DIR)/5_eco_$${mode}_timing.rpt \
+	  $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_3_eco.spef \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl || exit 1; \
+	done
 
 # The technology file names its LEFs relative to the DEF's folder, or the vias are lost.
 finish: $(FINISH_SOURCE)
