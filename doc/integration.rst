@@ -10,30 +10,53 @@ in the interface notes (Bekasi-OEQ interface).
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/oeq/handoff/``:
+``make handoff`` builds the views from the finished database into
+``build/oeq/handoff/``. Nothing in that folder is committed, and every view
+is rebuilt from a clean checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - made by
    * - layout
      - ``oeq.gds``
+     - the finish stage, copied
    * - abstract of the L outline with its pins
      - ``oeq.lef``
+     - ``write_abstract_lef``, cut to the L
    * - timing model, one per corner
      - ``oeq_ss.lib``, ``oeq_ff.lib``
+     - ``write_timing_model`` on the routed parasitics, functional mode
    * - netlist
      - ``oeq.v``
+     - the finished database, without fill and tap cells
    * - parasitics, one per corner
      - ``oeq_ss.spef``, ``oeq_ff.spef``
+     - the kit's extraction rules
    * - constraints, one per mode
      - ``oeq_func.sdc``, ``oeq_shift.sdc``, ``oeq_capture.sdc``
+     - ``write_sdc`` with every value resolved
 
 Each timing model is written in a session with only its own corner loaded,
 because a session with both corners gives the fast view the slow
-clock-to-output delays and hides hold misses at the chip level.
+clock-to-output delays and hides hold misses at the chip level. The models
+are written without the SDC's input drivers, which ``write_timing_model``
+would otherwise count into every arc, and they declare VDD and VSS as supply
+pins. The kit has one set of extraction rules, so the two SPEF files differ
+only in their headers. The SDC files time the netlist with its SPEF. Their
+port delays refer to register clock pins inside the block, which the timing
+models do not have.
+
+The abstract's obstructions cover exactly the L on M1 to M7, and on M8 the
+grid's straps cut to the L. M9 carries the VDD and VSS pins, which the chip
+grid must overlap, and no obstruction. ``make check-abstract`` holds the
+abstract to the layout: its size and outline, each pin's shape, layer and
+edge, a free notch, the same ports in the abstract, both models and the
+netlist, and a link of the abstract with both models in OpenROAD.
+``make check-abstract-fails`` shows it rejecting a pin moved to the south
+edge and an obstruction in the notch.
 
 Outline and pins
 ----------------
@@ -79,8 +102,13 @@ Test
 * scan_en changes only while scan_clk is low.
 * In a capture window the controller selected by test_domain gives exactly
   two functional pulses after scan_en falls. 2'b11 and 2'b00 select none.
-* The 16 scan chains run from scan_in[i] to scan_out[i]. The chain list
-  written by the flow gives their order and length.
+* The 16 scan chains run from scan_in[i] to scan_out[i], and the flow writes
+  their order to ``scan_chains.txt``. In runs/005 they hold 7,503 flops,
+  469 on each chain but chain 8 (468). Chain 13 passes from core_clk to
+  smp_clk flops and chain 14 from smp_clk to hclk flops, each through one
+  lockup latch. The flops have only an inverted output, so a chain's
+  polarity follows from its flop and inverter count, which
+  ``tests/netlist/scan_chains.py`` reports.
 
 Power
 -----
