@@ -62,7 +62,8 @@ ROUTE_DRC_ROUNDS       = 2
 ROUTE_SLEW_MARGIN      = 25
 ROUTE_CAP_MARGIN       = 20
 route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION ROUTE_DRC_ROUNDS \
-                 HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN CTS_WIRE_LAYER
+                 ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS \
+                 SETUP_SLACK_MARGIN CTS_WIRE_LAYER
 
 # ECO
 # The eco's new wires are estimated on the global route as well, so it repairs
@@ -125,11 +126,33 @@ shift: cts
 	  $(BUILD_DIR)/5_1_cts.odb \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/shift.tcl
 
+# A session reads one mode, so each repair runs in a session of its own: global
+# route with the func repair, then hold in shift and capture mode on the global
+# route. Every mode is timed again after the last repair, at global route and
+# once extracted.
+ROUTE_STAGE   = STAGE_SETTINGS="$(call settings,route)" $(STAGE)
+ROUTE_SCRIPTS = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
 route: shift
-	@STAGE_SETTINGS="$(call settings,route)" $(STAGE) route $(BUILD_DIR)/5_2_route.odb \
-	  $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
-	  $(BUILD_DIR)/5_1_shift.odb \
+	@ROUTE_STEP=global $(ROUTE_STAGE) route_global $(BUILD_DIR)/5_2_global.odb $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_1_shift.odb \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
+	@ROUTE_STEP=hold ROUTE_MODE=shift ROUTE_INPUT=$(BUILD_DIR)/5_2_global.odb \
+	  $(ROUTE_STAGE) route_shift $(BUILD_DIR)/5_2_global_shift.odb $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_2_global.odb \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
+	@ROUTE_STEP=hold ROUTE_MODE=capture ROUTE_INPUT=$(BUILD_DIR)/5_2_global_shift.odb \
+	  $(ROUTE_STAGE) route_capture $(BUILD_DIR)/5_2_global_capture.odb $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_2_global_shift.odb \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
+	@ROUTE_STEP=report ROUTE_MODE=shift ROUTE_INPUT=$(BUILD_DIR)/5_2_global_capture.odb \
+	  $(ROUTE_STAGE) route_shift_report $(BUILD_DIR)/5_global_route_shift_timing.rpt $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_2_global_capture.odb \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
+	@ROUTE_STEP=detail ROUTE_INPUT=$(BUILD_DIR)/5_2_global_capture.odb \
+	  $(ROUTE_STAGE) route $(BUILD_DIR)/5_2_route.odb $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_2_global_capture.odb \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
+	@for mode in shift capture; do \
+	  ROUTE_STEP=report ROUTE_MODE=$$mode ROUTE_INPUT=$(BUILD_DIR)/5_2_route.odb ROUTE_SPEF=$(BUILD_DIR)/5_2_route.spef \
+	  $(ROUTE_STAGE) route_$${mode}_extracted $(BUILD_DIR)/5_route_$${mode}_timing.rpt \
+	  $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl || exit 1; \
+	done
 
 # Repairs the slew and timing misses that extraction shows on the routed database,
 # one session a mode as in the route stage. Detailed routing gets up to three

@@ -3,84 +3,159 @@ source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/chains.tcl
 
+# The stage runs as a chain of sessions, since a session reads one mode only.
+# ROUTE_STEP names the session: global (global route and repair in func mode),
+# hold (repair in ROUTE_MODE on the global route), report (timing of ROUTE_MODE,
+# extracted if ROUTE_SPEF is set) and detail (detailed route and extraction).
 set build_dir $::env(BUILD_DIR)
-read_db $build_dir/5_1_shift.odb
+set step $::env(ROUTE_STEP)
+set mode [expr {[info exists ::env(ROUTE_MODE)] ? $::env(ROUTE_MODE) : "func"}]
+set input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$build_dir/5_1_shift.odb"}]
+
+read_db $input
 set ::clock_tree_built 1
-read_mode_constraints func
+read_mode_constraints $mode
 set_flow_dont_use
 set_flow_parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# GLOBAL ROUTE
+# Setup, hold, slew and capacitance of the session's mode.
+proc write_mode_report {prefix} {
+  write_timing_report $prefix
+  report_check_types -max_slew -max_capacitance -violators > ${prefix}_limits.rpt
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  set channel [open ${prefix}_timing.rpt a]
+  puts $channel "\nslew misses $slew_misses, capacitance misses $cap_misses"
+  close $channel
+  puts "route: slew misses $slew_misses, capacitance misses $cap_misses"
+}
+
 foreach {layer adjustment} $::env(ROUTE_LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set congestion_report $build_dir/5_route_congestion.rpt
-file delete $congestion_report
-pin_access
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
 
 # The report lists each gcell that still overflows after the last iteration.
-proc overflow_count {report} {
-  if {![file exists $report]} {
-    return 0
+proc check_overflow {congestion_report} {
+  global build_dir
+  set overflow 0
+  if {[file exists $congestion_report]} {
+    set channel [open $congestion_report]
+    set overflow [regexp -all -line {^violation type} [read $channel]]
+    close $channel
   }
-  set channel [open $report]
-  set count [regexp -all -line {^violation type} [read $channel]]
-  close $channel
-  return $count
-}
-set overflow [overflow_count $congestion_report]
-puts "route: $overflow gcells overflow after global routing"
-if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
-  write_db $build_dir/5_route_congested.odb
-  error "route: $overflow overflowing gcells, over the limit of $::env(ROUTE_OVERFLOW_LIMIT)"
+  puts "route: $overflow gcells overflow after global routing"
+  if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
+    write_db $build_dir/5_route_congested.odb
+    error "route: $overflow overflowing gcells, over the limit of $::env(ROUTE_OVERFLOW_LIMIT)"
+  }
 }
 
-# REPAIR ON GLOBAL-ROUTE PARASITICS
-estimate_parasitics -global_routing
-write_timing_report $build_dir/5_global_route
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair_design.rpt
-
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-repair_scan_chains $build_dir/scan_chains.txt
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair_timing.rpt
-check_placement -verbose
-global_connect
-
-# DETAILED ROUTE
-# Markers left after the first run get further rounds from the routed state.
-set drc_report $build_dir/5_route_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-set markers [drt::detailed_route_num_drvs]
-for {set round 1} {$markers > 0 && $round <= $::env(ROUTE_DRC_ROUNDS)} {incr round} {
-  puts "route: $markers markers, DRC round $round"
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
-  set markers [drt::detailed_route_num_drvs]
+# Setup is repaired on the global route. The resizer routes each hold buffer
+# globally as it inserts it, which had not ended after 45 minutes for 6,600
+# endpoints, so the new nets are estimated by placement, as short nets beside
+# their loads, and are routed together at the end.
+proc repair_mode_timing {congestion_report} {
+  global build_dir
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+  est::set_parasitics_src placement
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  repair_scan_chains $build_dir/scan_chains.txt
+  detailed_placement
+  check_placement -verbose
+  file delete $congestion_report
+  global_route -end_incremental -congestion_report_file $congestion_report
+  check_overflow $congestion_report
 }
-puts "route: $markers markers after detailed routing"
 
-# ASAP7 has no antenna rules, so this is a check only.
-check_antennas -report_file $build_dir/5_route_antennas.rpt
+switch $step {
+  global {
+    # GLOBAL ROUTE
+    set congestion_report $build_dir/5_route_congestion.rpt
+    file delete $congestion_report
+    pin_access
+    global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+    check_overflow $congestion_report
 
-write_db $build_dir/5_2_route.odb
-write_def $build_dir/5_2_route.def
+    # REPAIR ON GLOBAL-ROUTE PARASITICS
+    # Case analysis holds scan_en and test_mode, and the resizer leaves such nets
+    # alone, so it is lifted for the slew repair and the SDC is read again.
+    estimate_parasitics -global_routing
+    write_mode_report $build_dir/5_global_route
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
+    read_mode_constraints func
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair_design.rpt
+    repair_mode_timing $build_dir/5_route_congestion_repair_timing.rpt
 
-# EXTRACTED TIMING
-# One set of extraction rules in the kit, so both corners read the same SPEF.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+    estimate_parasitics -global_routing
+    write_mode_report $build_dir/5_global_route_repaired
+    write_db $build_dir/5_2_global.odb
+  }
+
+  hold {
+    # REPAIR IN A TEST MODE
+    repair_mode_timing $build_dir/5_route_congestion_$mode.rpt
+    estimate_parasitics -global_routing
+    write_mode_report $build_dir/5_global_route_$mode
+    write_db $build_dir/5_2_global_$mode.odb
+  }
+
+  report {
+    if {[info exists ::env(ROUTE_SPEF)]} {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $::env(ROUTE_SPEF)
+      }
+      write_mode_report $build_dir/5_route_$mode
+    } else {
+      estimate_parasitics -global_routing
+      write_mode_report $build_dir/5_global_route_$mode
+    }
+  }
+
+  detail {
+    # FUNC MODE AFTER THE LAST REPAIR
+    estimate_parasitics -global_routing
+    write_mode_report $build_dir/5_global_route_func
+    check_placement -verbose
+    global_connect
+
+    # DETAILED ROUTE
+    # Markers left after the first run get further rounds from the routed state.
+    set drc_report $build_dir/5_route_drc.rpt
+    detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+    set markers [drt::detailed_route_num_drvs]
+    for {set round 1} {$markers > 0 && $round <= $::env(ROUTE_DRC_ROUNDS)} {incr round} {
+      puts "route: $markers markers, DRC round $round"
+      detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+      set markers [drt::detailed_route_num_drvs]
+    }
+    puts "route: $markers markers after detailed routing"
+
+    # ASAP7 has no antenna rules, so this is a check only.
+    check_antennas -report_file $build_dir/5_route_antennas.rpt
+
+    write_db $build_dir/5_2_route.odb
+    write_def $build_dir/5_2_route.def
+
+    # EXTRACTED TIMING
+    # One set of extraction rules in the kit, so both corners read the same SPEF.
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $build_dir/5_2_route.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $build_dir/5_2_route.spef
+    }
+    write_clock_report $build_dir/5_route_clock.rpt
+    write_mode_report $build_dir/5_route
+    report_design_area
+  }
+
+  default {
+    error "route: unknown step $step"
+  }
 }
-write_clock_report $build_dir/5_route_clock.rpt
-write_timing_report $build_dir/5_route
-report_design_area
