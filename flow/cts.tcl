@@ -165,11 +165,13 @@ proc place_clock_cell {inst x y} {
 }
 
 # A clock buffer at a point, between the net of the given loads and the loads.
+# The net takes a name of its own, since a Verilog netlist cannot give a cell
+# and a wire the same name.
 proc add_clock_buffer {cell name loads x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
   set input_net [[lindex $loads 0] getNet]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $net
