@@ -10,48 +10,62 @@ SRAM macros, with an L-shaped outline around the actuator's notch.
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze). The
-bench passes and covers 99.2% of the RTL's lines and 98.8% of its branches.
-The layout of runs/004 was rebuilt from synthesis at the head of main through
-the clock trees, a shift-mode repair stage, routing, fill and GDS, and meets
-setup and hold in the functional mode at every corner. The full sign-off run
-on it (runs/004) still misses slew at 37 pins, the test-mode reset path to
-hrdata by 15 ps, one scan input in capture mode by 4 ps, clock-pin slew and
-port skew on core_clk, the comparison of the final netlist with the RTL, and
-the clock-tree targets below. Each miss stands in `signoff/pending` with its figure. The
-post-route repair stage stops in detailed routing (DRT-1231), so the finish
-starts from the routed database.
+**Status: not signed off.** The RTL is frozen (doc/plan.rst, RTL freeze), and
+the outline is the one declared at freeze. The last full sign-off run is that
+of runs/004, which still misses the items in `signoff/pending`. Run 005, the
+closure rebuild from synthesis with every fix below, reached detailed routing
+in this session but did not finish it, so it has no routed figures and no
+sign-off run yet (runs/005).
+
+What changed since runs/004, with the run that showed it:
+
+* Synthesis keeps the RTL's register names (arrays mapped word by word,
+  state machines not recoded, every flop kept). Sign-off's rtl, equiv,
+  structure and crossings checks pass on run 005's netlist after the clock
+  tree stage, where runs/004 had 1,697 registers and 34 RAM inputs
+  different from the RTL.
+* coef_first, coef_last and coef_enable are known after reset. The
+  four-state simulation passes on run 005's synthesized netlist.
+* The core_clk tree is laid out by script from the pin at the sinks'
+  centroid. At run 005's tree stage its latest arrival is 298.7 ps and its
+  skew 22.2 ps at SS, against 367.4 ps and 98.3 ps in runs/004.
+* The test-mode path from core_rst_n to hrdata is bounded by the scan_clk
+  period that captures it.
+* The post-route eco stage completes: on runs/004's routed database it took
+  the slew misses from 64 to 0 and gave +27.0 ps of setup and +7.0 ps of
+  hold in every mode, with no router marker. The route stage repairs slew,
+  setup and hold in every mode after global route (on runs/004's database,
+  tested up to global route only). Neither has run on run 005's layout.
+* The hand-off views and the abstract check (`make handoff`,
+  `make check-abstract`) and twelve bench runs outside CI
+  (`make bench-extra`, 12 of 12 pass).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, runs/004 |
-| setup at SS, func, core_clk | 0 ps | +4.3 ps routed (flow's extraction) | runs/004 |
+| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, runs/004 and CI at c59da7d |
+| setup at SS, func, core_clk | 0 ps | +4.3 ps routed (flow's extraction); +21.4 ps at run 005's tree stage | runs/004, runs/005 |
 | setup at SS, func, smp_clk and hclk | 0 ps | +277 ps and +716 ps routed | runs/004 |
-| hold, func, SS and FF | 0 ps | +29.6 ps and +4.4 ps routed | runs/004 |
-| setup and hold, shift and capture | 0 ps | setup -15.1 ps (core_rst_n to hrdata, 2 endpoints); capture hold -4.2 ps (one scan_in path); shift hold met | runs/004, sign-off |
-| insertion delay, core_clk / smp_clk | 350 ps | 372.7 / 225.9 ps latest (means 332.1 / 212.8 ps) | runs/004, `make check-targets` |
-| skew per domain | 80 ps | core_clk 94.4 ps (SS), 82.9 ps (FF); smp_clk 27.1; hclk 46.1 | runs/004, `make check-targets` |
+| hold, func, SS and FF | 0 ps | +29.6 ps and +4.4 ps routed; +15.3 ps at FF at run 005's tree stage | runs/004, runs/005 |
+| setup and hold, shift and capture | 0 ps | routed: setup -15.1 ps (core_rst_n to hrdata, now bounded by scan_clk), capture hold -4.2 ps | runs/004, sign-off |
+| insertion delay, core_clk / smp_clk | 350 ps | 298.7 / 243.4 ps latest at the tree stage; 372.7 / 225.9 ps routed in runs/004 | runs/005, runs/004 |
+| skew per domain | 80 ps | core_clk 22.2 ps, smp_clk 31.6 ps, hclk 43.8 ps at the tree stage (SS); core_clk 94.4 ps routed in runs/004 | runs/005, runs/004 |
 | SLVT share of cells | 35% | 6.3% | runs/004 |
 | static IR drop per rail | 2.5% | VDD 2.28%, VSS 1.82% | runs/004, sign-off |
-| utilization of the L | 52% at the floorplan | 52.0% floorplan, 57.2% routed | runs/004 |
-| standard cells, LANES = 4 | about 50,000 | 50,269 at synthesis | runs/001 |
-| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/004, sign-off |
-| mutants caught, all / control | 85% / 70% | 87% / 75% | runs/004, sign-off |
+| utilization of the L | 52% at the floorplan | 51.9% floorplan (run 005's netlist in the frozen outline); 57.2% routed in runs/004 | runs/005, runs/004 |
+| standard cells, LANES = 4 | about 50,000 | 50,060 at synthesis | runs/005 |
+| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | CI at c59da7d, sign-off |
+| mutants caught, all / control | 85% / 70% | 87% / 75% | CI at c59da7d, sign-off |
 | DRC, LVS | no class beyond a stock block's | none beyond a stock block's on 98 of 486 windows; lvs passes | runs/004, sign-off |
 
 Figures that rest on the fake SRAM macros' typical-only timing views are
-estimates. The outline at RTL freeze is a bounding box of 264.870 x 176.580 um
-on the placement grid, with the notch above x = 158.922 um and y = 97.200 um.
+estimates, which covers every timing figure above. The outline at RTL freeze
+is a bounding box of 264.870 x 176.580 um on the placement grid, with the
+notch above x = 158.922 um and y = 97.200 um.
 
 The design is one flat level, so flat timing across a hierarchy does not
 apply.
-
-The four-state simulation of the synthesized netlist (`tests/netlist`,
-xcheck) fails: coef_first, coef_last and coef_enable are unknown after reset
-while coef_valid is low, because the output register loads the queue head's
-flags, which reset leaves unknown. It is listed in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -81,7 +95,10 @@ scratch disk.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, and the flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks and the target check |
+| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks, the target check and the abstract check, each with its failing-input demonstration |
+| `make handoff` | GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist and an SDC per mode in `build/oeq/handoff/` |
+| `make check-targets`, `make check-abstract` | the targets that sign-off does not measure, and the abstract against the layout |
+| `make bench-extra` | twelve bench runs outside CI: DR2 cases, the remaining coefficient sets, late resets, cut sets and reset sweeps |
 | `make place-report` | density map and coefficient port paths of the placement |
 | `make -C tests/unit` | unit testbenches |
 | `make -C tests/netlist all fails` | controller, X and scan shift checks, and their failing-input demonstrations |
