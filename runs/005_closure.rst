@@ -145,3 +145,144 @@ repair::
 Hold repair at the tree stage met 8,936 endpoints with 12,081 buffers, against
 4,616 and 8,016 in run 004. The hold margin rose from 15 to 25 ps in the same
 rebuild, so the share of the tree in that rise is not known.
+
+Margin
+------
+
+Run 004 closed setup at +4.3 ps on the solver's FMA, whose worst path ran
+through RVT and LVT cells at slews up to 127 ps (``add_x[1]`` to
+``s2_zero``). Setup repair now aims 30 ps past zero at every stage, so that
+it spends Vt swaps and upsizing on those paths, and hold repair aims 25 ps
+past zero, because fast hold came out 10 ps below the 15 ps margin once
+extracted in run 004.
+
+Rebuild
+-------
+
+The rebuild ran from synthesis in a separate checkout at c8e3d8a (tree and
+earlier stages) and c59da7d (no change to the route stage), with 6 threads
+for the back end, on a machine shared with the trials below. Its figures::
+
+   synthesis      50,060 cells, 19,691 um2 with macros
+   floorplan      the frozen outline, utilization 0.5194
+   placement      core_clk +18.9 ps at SS (placement parasitics)
+   tree stage     core_clk setup +21.4 ps SS, hold +15.3 ps FF; 47% design utilization
+   global route   0 overflowing gcells, 578,137 um of wire;
+                  core_clk setup -31.6 ps SS, hold +15.8 ps FF before repair
+                  (run 004: -93.7 ps and -13.4 ps)
+
+Repair on the global route inserted 99 buffers for setup and 238 hold
+buffers. Detailed routing then met far more violations than in run 004 and
+converged slowly::
+
+   [INFO DRT-0199]   Number of violations = 18680.   (0th iteration)
+   [INFO DRT-0199]   Number of violations = 3542.    (1st)
+   [INFO DRT-0199]   Number of violations = 2705.    (2nd)
+   [INFO DRT-0199]   Number of violations = 298.     (4th)
+   [INFO DRT-0199]   Number of violations = 206.     (20th)
+
+The count stayed between 160 and 280 from the 5th iteration on. Where the
+violations lie and of which kind was not read, since the router writes its
+marker report only at the end of the stage. The new tree's trunk and region
+nets carry a rule of double width and spacing, and the tree stage added
+4,000 more hold buffers than in run 004. Both are candidates to rule in or
+out on the marker report. The stage had not ended when this record was
+written, so run 005 has no extracted timing, eco, finish or sign-off run.
+
+Netlist checks on the tree stage's database
+-------------------------------------------
+
+With no routed layout, sign-off's netlist checks ran on the tree stage's
+database (``5_1_shift.odb``) in a scratch configuration. The first attempt
+stopped in every netlist check::
+
+   ERROR: Cannot add cell `\u_core_clock_branch_0_0' because a signal with the
+   same name was already created
+
+The designed tree gave each buffer's output net the buffer's own name, which
+a Verilog netlist cannot hold. The nets now take a suffix of their own
+(``flow/cts.tcl``, commit 314c0f7). On a copy of the database with the 686
+nets renamed the same way::
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  crossings    15 of 15 items passed
+   PASS  rtl          6 of 6 items passed
+
+The project's netlist checks passed on the same netlist: scan shift through
+16 chains of 7,503 flops, and controller pulses and the four-state check on
+the synthesized netlist, each with its failing-input demonstration rejected.
+
+Repairs tried on run 004's databases
+------------------------------------
+
+The route and eco stages were rewritten in sessions, one mode each, and
+tested on copies of run 004's databases, since run 005 had not reached them.
+
+Route stage, up to global route on run 004's ``5_1_shift.odb``. Run 004's
+pins over the slew limit had up to 1.28 times their global-route slew once
+extracted, and their nets 1.2 times the load, so slew and capacitance are
+repaired with margins of 25% and 20%. The resizer skips nets held by case
+analysis, which had left the scan_en and test_mode nets unrepaired, so the
+case analysis is lifted for that repair. Hold repair on global-route
+parasitics routed each new buffer as it went and had not ended after 45
+minutes, so the new nets are estimated by placement and routed together at
+the end. Before and after the last repair, at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - slew misses at SS
+     - 130
+     - 0 in every mode
+   * - setup at SS (func / shift / capture)
+     - -148.4 ps (func)
+     - +28.7 / +37.2 / +28.7 ps
+   * - hold at FF (func / shift / capture)
+     - -6.6 ps (func)
+     - +18.3 / +25.0 / +25.0 ps
+
+Detailed routing of this version has not run.
+
+Eco stage, end to end through make on run 004's ``5_2_route.odb`` and SPEF.
+The first detailed-route session stopped as in run 004::
+
+   [ERROR DRT-1231] Pin u_solver.read_data\[0\]/SE does not have access point
+
+so the nets on that cell and its neighbours were unrouted and a second
+session routed them with no marker. Extracted afterwards:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 004
+     - after the eco
+   * - slew misses at SS
+     - 64 (flow), 37 (sign-off)
+     - 0
+   * - setup at SS, func / shift / capture
+     - +4.3 ps / -15.1 / -15.1 ps (sign-off)
+     - +26.0 / +62.1 / +26.0 ps
+   * - hold at FF, func / shift / capture
+     - +4.4 / +4.4 / -4.2 ps
+     - +7.0 ps in each mode
+   * - router markers
+     - 0
+     - 0
+
+The shift and capture setup before the eco were judged against the earlier
+SDC. The eco took about 110 minutes on 4 threads, 20 of them in the session
+that DRT-1231 stopped. Its cause is not known: it hits the same pin each
+time, with no change within 1 um. Sign-off did not run on this result.
+
+What is still open
+------------------
+
+* Detailed routing of run 005, and everything after it: extraction, the eco,
+  the finish, the hand-off views and a full sign-off run.
+* The route stage's new version beyond global route.
+* Every figure that the pending list names for the routed layout.

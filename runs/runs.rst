@@ -79,3 +79,33 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers
      - 21,947 (cells and macros)
      - 004_clock_tree_and_routing.rst
+   * - 004g
+     - 530b891 (route stage)
+     - global route of run 004's tree database, with repair in every mode
+     - +28.7 after repair (-148.4 before)
+     -
+     - +18.3 (FF, func)
+     - 0 gcells
+     -
+     - not recorded
+     - 005_closure.rst
+   * - 004e
+     - c59da7d (eco stage)
+     - eco on run 004's routed database, detailed route, extraction
+     - +26.0 (func, flow's extraction)
+     - 0
+     - +7.0 (FF, every mode)
+     - 0 gcells
+     - 0 router markers
+     - not recorded
+     - 005_closure.rst
+   * - 005
+     - c8e3d8a (to the tree), c59da7d
+     - detailed routing, not finished in the session
+     - +21.4 at the tree stage; -31.6 at global route before repair
+     - 0 at the tree stage
+     - +15.3 (FF, tree stage)
+     - 0 gcells
+     - 160 to 280 violations from the 5th iteration
+     - 22,122 (design area at the tree stage)
+     - 005_closure.rst
