@@ -75,13 +75,72 @@ Outline and pins
 Clocks
 ------
 
-* core_clk and smp_clk reach their registers through the block's own clock
-  controllers, with at most 350 ps of insertion from the pin at the slow
-  corner. The port budgets count from each domain's mean clock arrival, so
-  the actuator's tree must have a similar insertion delay.
-* hclk passes a plain mux that takes scan_clk in test mode.
-* No clock may be stopped while a reset is released. Every reset must be held
-  for at least 8 hclk periods with all three functional clocks running.
+core_clk and smp_clk reach their registers through the block's own clock
+controllers, with at most 350 ps of insertion from the pin at the slow
+corner. hclk passes a plain mux that takes scan_clk in test mode. The port
+budgets count from each domain's mean clock arrival, so the actuator's tree
+and the AHB fabric's must have a similar insertion delay. Arrivals at the
+slow corner, from the pin to the register and SRAM clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean
+     - latest
+     - skew
+     - source
+   * - core_clk
+     - 285.8 ps
+     - 298.7 ps
+     - 22.2 ps
+     - runs/005, tree stage (placement parasitics)
+   * - smp_clk
+     - 227.0 ps
+     - 243.4 ps
+     - 31.6 ps
+     - runs/005, tree stage
+   * - hclk
+     - 209.2 ps
+     - 238.6 ps
+     - 43.8 ps
+     - runs/005, tree stage
+
+Routing moves these figures. Those of the last routed layout (runs/004,
+with the earlier core_clk tree) were a core_clk mean of 332.1 ps and a latest
+arrival of 372.7 ps. All of them rest on the SRAMs' typical-only views and
+are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+   * - obs_*, ref_*, trigger
+     - smp_clk
+     - 460 ps input delay after the mean arrival
+   * - coef_ready
+     - core_clk
+     - 420 ps input delay
+   * - coef_data, coef_valid, coef_first, coef_last, coef_enable
+     - core_clk
+     - 470 ps output delay
+   * - AHB inputs / outputs
+     - hclk
+     - 2,200 ps input / 2,000 ps output delay
+   * - test inputs, scan_out
+     - scan_clk
+     - 4,000 ps
+
+Resets
+------
+
+core_rst_n, smp_rst_n and hresetn assert asynchronously and are released
+through each domain's synchronizer. Every reset must be held for at least 8
+hclk periods (32 ns) with all three functional clocks running, and no clock
+may be stopped while a reset is released. In test mode the synchronizers pass
+the raw resets.
 
 Coefficient stream
 ------------------
@@ -114,6 +173,9 @@ Power
 -----
 
 The static IR-drop limit of 2.5% is shared between the block and the chip
-grid, since their drops add. The block's own drop is reported in the run
-records at the workload's activity, with 4 mW per fakeram_256x128, 2.5 mW per
-fakeram_256x64 and 1.5 mW per fakeregfile_64x64 added.
+grid, since their drops add. The last sign-off run (runs/004) read 2.28% on
+VDD and 1.82% on VSS at the workload's power of 100.9 mW at TT. Of that,
+81.2 mW is the macros', from their typical-only views, so the figures are
+estimates. The chip grid must meet the
+M9 straps, which carry VDD and VSS at a 21.6 um pitch, over their whole
+length.
