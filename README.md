@@ -22,8 +22,9 @@ What changed since runs/004, with the run that showed it:
 * Synthesis keeps the RTL's register names (arrays mapped word by word,
   state machines not recoded, every flop kept). Sign-off's rtl, equiv,
   structure and crossings checks pass on run 005's netlist after the clock
-  tree stage, where runs/004 had 1,697 registers and 34 RAM inputs
-  different from the RTL.
+  tree stage (a copy whose tree nets carry the names that `flow/cts.tcl`
+  now gives them), where runs/004 had 1,697 registers and 34 RAM inputs
+  different from the RTL. Scan shift passes on the same netlist.
 * coef_first, coef_last and coef_enable are known after reset. The
   four-state simulation passes on run 005's synthesized netlist.
 * The core_clk tree is laid out by script from the pin at the sinks'
