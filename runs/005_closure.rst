@@ -180,6 +180,7 @@ converged slowly::
    [INFO DRT-0199]   Number of violations = 2705.    (2nd)
    [INFO DRT-0199]   Number of violations = 298.     (4th)
    [INFO DRT-0199]   Number of violations = 206.     (20th)
+   [INFO DRT-0199]   Number of violations = 161.     (34th, at the end of the session)
 
 The count stayed between 160 and 280 from the 5th iteration on. Where the
 violations lie and of which kind was not read, since the router writes its
