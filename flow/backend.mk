@@ -260,3 +260,21 @@ final-image: finish
 	@$(STAGE) final_image $(BUILD_DIR)/final.png $(FLOW_DIR)/route_image.py $(BUILD_DIR)/6_final.gds \
 	  -- klayout -zz -r $(FLOW_DIR)/route_image.py -rd gds_file=$(BUILD_DIR)/6_final.gds \
 	  -rd image_file=$(BUILD_DIR)/final.png -rd width=900 -rd height=600
+
+# POWER
+# Power of the routed layout at TT and SS, one session a corner, with the activity
+# of the bench's workload run on the final netlist.
+POWER_CORNERS = TT SS
+POWER_DIR     = $(BUILD_DIR)/power
+
+.PHONY: power-report
+power-report: finish
+	$(MAKE) -C tests/netlist activity CHECKS=$(abspath $(POWER_DIR)) FINAL_NETLIST=$(abspath $(BUILD_DIR))/6_final.v
+	@for corner in $(POWER_CORNERS); do \
+	  log=$(POWER_DIR)/power_$$corner.log; \
+	  POWER_CORNER=$$corner POWER_ACTIVITY=$(POWER_DIR)/workload.saif POWER_REPORT=$(POWER_DIR)/power_$$corner.txt \
+	    $(OPENROAD) $(FLOW_DIR)/checks/power_report.tcl > $$log 2>&1 || \
+	    { tail -n 5 $$log; echo "FAIL: power report at $$corner, log in $$log"; exit 1; }; \
+	done
+	@cat $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(corner).txt) > $(BUILD_DIR)/power_report.txt
+	@cat $(BUILD_DIR)/power_report.txt

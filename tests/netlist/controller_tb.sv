@@ -89,9 +89,44 @@ module controller_tb;
   );
 
   // TREE ROOTS
+  // The netlist of the delay runs names its instances with '__' in place of the dots.
+`ifdef SDF
+  wire core_root = dut.u_core_clock_controller__u_mux__u_cell.Y;
+  wire smp_root  = dut.u_smp_clock_controller__u_mux__u_cell.Y;
+  wire hclk_root = dut.u_hclk_mux__u_cell.Y;
+
+  string sdf_file;
+  initial begin
+    if (!$value$plusargs("sdf=%s", sdf_file)) begin
+      $display("FAIL controller_tb: compiled for delays, but no +sdf=FILE given");
+      $fatal(1);
+    end
+    $sdf_annotate(sdf_file, dut);
+    $display("delays annotated from %s", sdf_file);
+  end
+`else
   wire core_root = dut.\u_core_clock_controller.u_mux.u_cell .Y;
   wire smp_root  = dut.\u_smp_clock_controller.u_mux.u_cell .Y;
   wire hclk_root = dut.\u_hclk_mux.u_cell .Y;
+
+  initial $display("zero delay: no SDF annotated");
+`endif
+
+  // PORT TO ROOT DELAYS
+  // Measured from the last rising edge of each clock port, and read in functional mode.
+  realtime core_rise = 0.0;
+  realtime smp_rise = 0.0;
+  realtime hclk_rise = 0.0;
+  realtime core_delay = 0.0;
+  realtime smp_delay = 0.0;
+  realtime hclk_delay = 0.0;
+
+  always @(posedge core_clk) core_rise = $realtime;
+  always @(posedge smp_clk) smp_rise = $realtime;
+  always @(posedge hclk) hclk_rise = $realtime;
+  always @(posedge core_root) core_delay = $realtime - core_rise;
+  always @(posedge smp_root) smp_delay = $realtime - smp_rise;
+  always @(posedge hclk_root) hclk_delay = $realtime - hclk_rise;
 
   // The plain hclk mux can cut one hclk phase short when test_mode changes. The rule that test_mode
   // changes only under all three resets keeps that phase inside the reset, and the resets must then
@@ -191,6 +226,13 @@ module controller_tb;
     wait_phase(2, step);
     test_mode = 1'b0;
     #(8 * HCLK_PERIOD);
+    if (step == 0)
+      $display("port to root in functional mode: core %0.1f ps, smp %0.1f ps, hclk %0.1f ps", core_delay, smp_delay,
+               hclk_delay);
+`ifdef SDF
+    if (step == 0 && (core_delay <= 0.0 || smp_delay <= 0.0 || hclk_delay <= 0.0))
+      report("the annotated delays do not reach the roots");
+`endif
     if (core_monitor.function_pulses < 30 || smp_monitor.function_pulses < 30 || hclk_monitor.function_pulses < 7)
       report($sformatf("%s: %0d, %0d and %0d functional pulses on the core, smp and hclk roots in 8 hclk periods",
                        stage, core_monitor.function_pulses, smp_monitor.function_pulses, hclk_monitor.function_pulses));
