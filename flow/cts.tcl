@@ -315,8 +315,10 @@ foreach group [bisect $trunk_items [expr {[llength $trunk_items] / double($::env
 }
 puts "cts: core_clk tree has $leaf_count leaf buffers"
 
-# The trunk and the region nets get double width and spacing.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# The trunk and the region nets get double spacing at the default width. At
+# double width the router left 150 to 250 rect-only and short markers on M4 and
+# M5 that 42 iterations did not clear (run 005's first detailed route).
+create_ndr -name clock_trunk -spacing {*2} -width {*1}
 foreach unit $region_units {
   set output [[$unit getInst] findITerm [expr {[[$unit getMTerm] getName] eq "CLK" ? "GCLK" : "Y"}]]
   assign_ndr -ndr clock_trunk -net [[$output getNet] getName]
