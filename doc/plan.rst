@@ -557,10 +557,9 @@ clock gate takes a branch buffer's place at the centroid of its leaves. Leaf
 buffers serve at most 30 flops within 45 um, and each SRAM has a leaf of its
 own (DR11). Every sink, gated or not, is four stages below the root buffer.
 Small delay buffers hold the groups within 10 ps of each other at the slow
-corner. The trunk and region nets carry a rule of double spacing at the default
-width
-(at double width, detailed routing left rect-only markers on M4 and M5 that it
-did not clear in run 005's first detailed route).
+corner. The trunk and region nets carry a rule of double spacing at the
+default width. At double width, detailed routing left rect-only markers on M4
+and M5 that it did not clear (run 005, first detailed route).
 The smp_clk, hclk and scan_clk trees are built by the tree builder with SLVT
 BUFx12f and BUFx16f and leaf clusters of 30 flops within 45 um.
 

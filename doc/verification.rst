@@ -669,6 +669,16 @@ and the testbench's own PASS line.
      - ``build/oeq/6_final.v`` and ``build/oeq/scan_chains.txt``
        (SCAN_NETLIST, SCAN_CHAINS, as ``make netlist-checks`` sets them)
      - ``scan_chains.py``, ``scan_shift_tb.sv``
+   * - ``controller_ss``, ``controller_ff``
+     - ``build/oeq/6_final.v`` with an SDF from ``6_final.odb`` and
+       ``6_final.spef`` (FINAL_NETLIST, FINAL_ODB, FINAL_SPEF)
+     - ``write_sdf.tcl``, ``icarus_sdf.py``, ``controller_tb.sv``,
+       ``clock_monitor.sv``
+   * - ``activity`` (for the power report, not a pass or fail check of the
+       design)
+     - ``build/oeq/6_final.v`` (FINAL_NETLIST)
+     - the bench's ``workload`` run in Verilator, ``activity_probe.sv``,
+       ``activity_probe.py``
 
 Clock controllers
 ~~~~~~~~~~~~~~~~~
@@ -705,6 +715,38 @@ sequence is:
 Before every window four shift cycles must give exactly four scan pulses and
 no functional pulse on each root. The log ends with one pass or fail line
 for each of steps 2 to 4.
+
+Clock controllers with the layout's delays
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``controller_ss`` and ``controller_ff`` run the same testbench on the final
+routed netlist with delays from the layout. ``write_sdf.tcl`` writes an SDF
+with OpenROAD from ``6_final.odb`` and ``6_final.spef``, one session a corner
+with only that corner's Liberty loaded: SS for ``controller_ss``, whose run
+takes the maximum of each triple, and FF for ``controller_ff``, which takes
+the minimum. The kit's extraction rules hold one RC corner, so one SPEF
+serves both. No mode's case analysis is read, so the arcs of every mode are
+written. The kit's models give a timescale of 1ns/10ps, which would round
+every delay to 10 ps, so the run uses copies with 1ps/1fs.
+
+Icarus finds every SDF entry by a search of the whole flat top, which makes
+a full annotation slow (about 80 minutes at SS). ``icarus_sdf.py`` therefore
+keeps only the cells and interconnects in the fan-in of the three clock
+roots (pin Y of the two controllers' muxes and of the hclk mux): 60 cells on
+the layout of runs/004. Nothing outside that fan-in can change a root, so
+the pulse checks see the delays that matter to them. The converter also
+renames the flat instances (Icarus splits SDF paths at every dot), merges
+conditional paths into one triple that spans them, and leaves out the
+timing checks, since Icarus applies none. Its log states what it annotated
+and what it left at zero delay, and an SDF error or warning from Icarus
+fails the run. With ``FANIN=`` the whole SDF is annotated; that run is
+outside make signoff (``TIMEOUT=7200``).
+
+The cases are those of the zero-delay run: scan_en falling at each eighth of
+the selected clock's period (Design review, DR5), test_domain 11 and 00
+(DR8), and test_mode changing at eight phases of hclk under reset (DR9). The
+log also gives the delay from each clock port to its root in functional
+mode.
 
 Reset and unknown state
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -753,6 +795,9 @@ target passes only when the check fails and reports the expected message.
      - SE of ``u_core_clock_controller.u_gate.u_cell`` on scan_en
        (Design review, DR5)
      - runt high phase on the core root
+   * - ``controller_ss-fails``, ``controller_ff-fails``
+     - the same fault in the final netlist, with its delays
+     - runt high phase on the core root
    * - ``xcheck-fails``
      - the flop behind coef_valid takes its own output as D, so it never
        leaves X
@@ -762,18 +807,33 @@ target passes only when the check fails and reports the expected message.
      - the trace finds one flop fewer than listed, and scan_out[0]
        mismatches
 
+Workload activity
+~~~~~~~~~~~~~~~~~
+
+``make power-report`` runs the bench's ``workload`` case on the final netlist
+in Verilator, with the bench's own clock periods, and must see the bench's
+pass line. A probe bound into the netlist counts the toggles and the high
+time of every net, and ``activity_probe.py`` writes them as a SAIF for every
+cell pin. The writer fails when a net of the netlist has no count
+(``activity-fails``). Verilator's own SAIF trace stopped on this bench with
+an internal error (V3Localize), which is why the probe exists. The power
+report itself is described in the plan (Power).
+
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-* Timing. Every cell is zero-delay, so neither setup and hold, clock skew
-  nor the width of a glitch from unequal clock arrival is seen. Races are
-  decided by event order alone.
+* Timing in the zero-delay runs. Neither setup and hold, clock skew nor the
+  width of a glitch from unequal clock arrival is seen there, and races are
+  decided by event order alone. The controller runs with SDF see the
+  layout's delays in the roots' fan-in only, and no timing check is applied
+  in them.
 * The data captured in a capture window, the flops' SE paths in capture and
   any ATPG pattern. The scan check covers shift only.
 * A reset of one domain alone, test mode in the X check, and any update.
   The X check says nothing about values that are known but wrong, apart
   from the printed ID.
-* Placed netlists after clock tree synthesis, and the fast corner.
+* The X check and the scan shift check without delays: neither runs with
+  an SDF.
 
 Results
 ~~~~~~~
@@ -800,6 +860,16 @@ Results
      - ``build/oeq/6_final.v`` of runs/004 and its ``scan_chains.txt``
      - Pass: 16 chains of 462 and 463 flops, 7,405 flops in all, with the
        two lockup latches.
-   * - the three demonstrations
+   * - controller_ss, controller_ff
+     - ``6_final.v`` of runs/004 with SDF from its ``6_final.odb`` and
+       ``6_final.spef``, the roots' fan-in annotated (60 cells)
+     - Pass at both corners, with the same windows as the zero-delay run.
+       Port to root in functional mode: core 66.5 ps, smp 64.4 ps, hclk
+       53.3 ps at SS; 38.5, 37.1 and 29.2 ps at FF. A run at SS with the
+       whole SDF annotated (62,837 cells; the macros' pins and paths left
+       out, since their models have no specify block) also passed.
+   * - the five demonstrations
      - as above
-     - Each check rejects its faulty netlist.
+     - Each check rejects its faulty netlist. With delays, the DR5 fault
+       gives 14 errors at SS and FF (runt high phases of 47 to 430 ps on
+       the core root).

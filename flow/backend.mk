@@ -266,13 +266,16 @@ final-image: finish
 # of the bench's workload run on the final netlist.
 POWER_CORNERS = TT SS
 POWER_DIR     = $(BUILD_DIR)/power
+# The specification's power for each macro instance, from the limits file.
+POWER_MACRO_MW = $(shell $(PYTHON) -c 'import tomllib; l = tomllib.load(open("signoff/$(DESIGN).limits.toml", "rb")); \
+  print(" ".join(f"{k} {v}" for k, v in l["power"]["macro_mw"].items()))')
 
 .PHONY: power-report
 power-report: finish
 	$(MAKE) -C tests/netlist activity CHECKS=$(abspath $(POWER_DIR)) FINAL_NETLIST=$(abspath $(BUILD_DIR))/6_final.v
 	@for corner in $(POWER_CORNERS); do \
 	  log=$(POWER_DIR)/power_$$corner.log; \
-	  POWER_CORNER=$$corner POWER_ACTIVITY=$(POWER_DIR)/workload.saif POWER_REPORT=$(POWER_DIR)/power_$$corner.txt \
+	  POWER_CORNER=$$corner POWER_MACRO_MW="$(POWER_MACRO_MW)" POWER_ACTIVITY=$(POWER_DIR)/workload.saif POWER_REPORT=$(POWER_DIR)/power_$$corner.txt \
 	    $(OPENROAD) $(FLOW_DIR)/checks/power_report.tcl > $$log 2>&1 || \
 	    { tail -n 5 $$log; echo "FAIL: power report at $$corner, log in $$log"; exit 1; }; \
 	done

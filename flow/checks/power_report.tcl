@@ -2,6 +2,12 @@ set power_corner $::env(POWER_CORNER)
 set build_dir $::env(BUILD_DIR)
 set activity_file $::env(POWER_ACTIVITY)
 set report_file $::env(POWER_REPORT)
+# The specification's power for each macro instance, added to its view's
+# (Limits, power.macro_mw): master and milliwatts in pairs.
+set macro_mw $::env(POWER_MACRO_MW)
+if {[llength $macro_mw] == 0 || [llength $macro_mw] % 2} {
+  error "power_report: POWER_MACRO_MW '$macro_mw' is not pairs of a master and milliwatts"
+}
 
 # ONE CORNER
 # The platform script reads the SS and FF views. This session takes its SS list
@@ -182,6 +188,14 @@ set design_total [lindex [sta::design_power $scene] 3]
 if {abs($grand_total - $design_total) > 1e-3 * $design_total} {
   error "power_report: the groups add up to $grand_total W, the design to $design_total W"
 }
+set added_total 0.0
+foreach master [array names macro_cells] {
+  if {![dict exists $macro_mw $master]} {
+    error "power_report: the specification gives no power for macro $master"
+  }
+  set added($master) [expr {[llength $macro_cells($master)] * [dict get $macro_mw $master] * 1e-3}]
+  set added_total [expr {$added_total + $added($master)}]
+}
 
 # REPORT
 proc milliwatts {watts} {
@@ -202,12 +216,16 @@ foreach group $groups {
     [milliwatts $sum($group,internal)] [milliwatts $sum($group,switching)] [milliwatts $sum($group,leakage)] \
     [milliwatts $sum($group,total)]]
 }
-puts $report [format "%-10s %7s %10s %10s %10s %10s" total "" "" "" "" [milliwatts $grand_total]]
+puts $report [format "%-10s %7s %10s %10s %10s %10s" "from views" "" "" "" "" [milliwatts $grand_total]]
+puts $report [format "%-10s %7d %10s %10s %10s %10s" "macro_mw" [expr {int($sum(macros,cells))}] "" "" "" [milliwatts $added_total]]
+puts $report [format "%-10s %7s %10s %10s %10s %10s" total "" "" "" "" [milliwatts [expr {$grand_total + $added_total}]]]
 puts $report "($physical physical cells without a power view)"
 puts $report ""
-puts $report "Macros, an estimate from the typical views of the fake macros, read at every corner:"
+puts $report "Macros, an estimate from the typical views of the fake macros, read at every corner,"
+puts $report "and the specification's figure for each instance (Limits, power.macro_mw), added as sign-off adds it:"
 foreach master [lsort [array names macro_cells]] {
-  puts $report [format "  %-20s %2d instances %8s mW" $master [llength $macro_cells($master)] [milliwatts $macro_power($master)]]
+  puts $report [format "  %-20s %2d instances %8s mW from the view, %8s mW added" $master [llength $macro_cells($master)] \
+    [milliwatts $macro_power($master)] [milliwatts $added($master)]]
 }
 puts $report ""
 close $report
