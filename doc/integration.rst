@@ -175,7 +175,8 @@ Power
 The static IR-drop limit of 2.5% is shared between the block and the chip
 grid, since their drops add. The last sign-off run (runs/004) read 2.28% on
 VDD and 1.82% on VSS at the workload's power of 100.9 mW at TT. Of that,
-81.2 mW is the macros', from their typical-only views, so the figures are
-estimates. The chip grid must meet the
-M9 straps, which carry VDD and VSS at a 21.6 um pitch, over their whole
-length.
+81.2 mW is the macros': 41.2 mW from their typical-only views and 40.0 mW
+that the specification adds for the 12 instances, so the figures are
+estimates. The plan (Power) gives the power by clock domain at TT and SS.
+The chip grid must meet the M9 straps, which carry VDD and VSS at a 21.6 um
+pitch, over their whole length.

@@ -538,6 +538,49 @@ carry the current down from the supply pins. Over each macro a finer M5 grid
 on M6. The M2 rails were added after the first routed layout, whose worst
 drop lay on the M1 rails at the ends of the row pieces beside the macros.
 
+Power
+-----
+
+``make power-report`` gives the routed layout's power in functional mode at
+TT and at SS, one session a corner with only that corner's Liberty loaded.
+The activity comes from the bench's sustained workload run (``workload``) on
+the final netlist with the bench's clock periods, recorded for every net
+(Verification, Workload activity). Parasitics are the flow's extraction. The
+report sums each instance into one group: each clock domain's tree and the
+logic that it launches, scan_clk's tree, the crossings, the rest, and the
+macros. The macros have one typical view, read at both corners, and the
+specification adds a fixed power to each instance of a macro (8 x 4.0 mW,
+2 x 2.5 mW and 2 x 1.5 mW, 40.0 mW in all), which the report adds as
+sign-off does. The macros' figures are therefore estimates.
+
+.. list-table:: Power of runs/004's layout in milliwatts (estimates)
+   :header-rows: 1
+
+   * - group
+     - TT
+     - SS
+   * - core_clk
+     - 18.40
+     - 15.84
+   * - smp_clk
+     - 0.96
+     - 0.85
+   * - hclk
+     - 0.25
+     - 0.26
+   * - macros, from their views
+     - 41.18
+     - 41.18
+   * - macros, the specification's figure
+     - 40.00
+     - 40.00
+   * - total
+     - 100.80
+     - 98.15
+
+Sign-off's power check read 100.9 mW at TT on the same layout. Leakage is
+0.1 mW of core_clk's 18.4 mW at TT and 0.8 mW of its 15.8 mW at SS.
+
 Clock trees
 -----------
 
