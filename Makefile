@@ -206,9 +206,10 @@ include flow/backend.mk
 # The whole flow to GDS and the hand-off views, the sign-off command, and the project's own netlist checks.
 .PHONY: signoff netlist-checks
 # Every part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 signoff: finish handoff
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml || failed=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory netlist-checks || failed=1; \
 	$(MAKE) --no-print-directory check-targets check-targets-fails || failed=1; \
 	$(MAKE) --no-print-directory check-abstract check-abstract-fails || failed=1; \
