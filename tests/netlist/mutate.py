@@ -83,9 +83,18 @@ def main():
     else:
         netlist = Netlist(arguments.netlist, arguments.top)
         skipped = arguments.skip_flop
-        output = netlist.instances[skipped].pins["QN"]
-        following = [instance.name for instance, pin in netlist.loads.get(output, []) if instance != "assign"
-                     and pin == "SI"]
+        # The link to the next flop's SI may pass through hold buffers and the
+        # chain's inverters.
+        following = []
+        pending = [netlist.instances[skipped].pins["QN"]]
+        while pending:
+            for instance, pin in netlist.loads.get(pending.pop(), []):
+                if instance == "assign":
+                    pending.append(pin)
+                elif pin == "SI":
+                    following.append(instance.name)
+                elif pin == "A" and instance.cell.startswith(("BUF", "INV", "HB")):
+                    pending.append(instance.pins["Y"])
         if len(following) != 1:
             raise ValueError(f"{skipped} drives {len(following)} scan inputs")
         net = pin_text(text, skipped, "SI")
