@@ -256,6 +256,14 @@ check-abstract-fails: handoff
 	done; \
 	exit $$failed
 
+# The picture in the README (doc/images/oeq_layout.png): units and named macros of
+# the final layout's DEF.
+.PHONY: layout-picture
+layout-picture: finish
+	@$(STAGE) layout_picture $(BUILD_DIR)/oeq_layout.png $(FLOW_DIR)/layout_image.py $(BUILD_DIR)/6_final.def \
+	  -- klayout -zz -r $(FLOW_DIR)/layout_image.py -rd def_file=$(BUILD_DIR)/6_final.def \
+	  -rd image_file=$(BUILD_DIR)/oeq_layout.png -rd width=1500 -rd height=1000
+
 final-image: finish
 	@$(STAGE) final_image $(BUILD_DIR)/final.png $(FLOW_DIR)/route_image.py $(BUILD_DIR)/6_final.gds \
 	  -- klayout -zz -r $(FLOW_DIR)/route_image.py -rd gds_file=$(BUILD_DIR)/6_final.gds \
