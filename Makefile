@@ -211,8 +211,8 @@ signoff: finish handoff
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) --no-print-directory netlist-checks || failed=1; \
-	$(MAKE) --no-print-directory check-targets check-targets-fails || failed=1; \
-	$(MAKE) --no-print-directory check-abstract check-abstract-fails || failed=1; \
+	$(MAKE) --no-print-directory -k check-targets check-targets-fails || failed=1; \
+	$(MAKE) --no-print-directory -k check-abstract check-abstract-fails || failed=1; \
 	exit $$failed
 
 netlist-checks: finish
