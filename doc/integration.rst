@@ -91,25 +91,26 @@ slow corner, from the pin to the register and SRAM clock pins:
      - skew
      - source
    * - core_clk
-     - 285.8 ps
-     - 298.7 ps
-     - 22.2 ps
-     - runs/005, tree stage (placement parasitics)
+     - 303.6 ps
+     - 359.4 ps
+     - 74.1 ps
+     - runs/006, routed and extracted
    * - smp_clk
-     - 227.0 ps
-     - 243.4 ps
-     - 31.6 ps
-     - runs/005, tree stage
+     - 220.7 ps
+     - 234.4 ps
+     - 28.8 ps
+     - runs/006, routed and extracted
    * - hclk
-     - 209.2 ps
-     - 238.6 ps
-     - 43.8 ps
-     - runs/005, tree stage
+     - 201.0 ps
+     - 231.3 ps
+     - 45.7 ps
+     - runs/006, routed and extracted
 
-Routing moves these figures. Those of the last routed layout (runs/004,
-with the earlier core_clk tree) were a core_clk mean of 332.1 ps and a latest
-arrival of 372.7 ps. All of them rest on the SRAMs' typical-only views and
-are estimates.
+core_clk's latest arrival misses the 350 ps target: three solver flops far
+from their leaf buffer arrive at 359.4 ps, and every other sink by 340 ps
+(runs/006, pending). At the fast corner core_clk spans 188.3 to 258.7 ps.
+All of these figures rest on the SRAMs' typical-only views and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +163,7 @@ Test
 * In a capture window the controller selected by test_domain gives exactly
   two functional pulses after scan_en falls. 2'b11 and 2'b00 select none.
 * The 16 scan chains run from scan_in[i] to scan_out[i], and the flow writes
-  their order to ``scan_chains.txt``. In runs/005 they hold 7,503 flops,
+  their order to ``scan_chains.txt``. In runs/006 they hold 7,503 flops,
   469 on each chain but chain 8 (468). Chain 13 passes from core_clk to
   smp_clk flops and chain 14 from smp_clk to hclk flops, each through one
   lockup latch. The flops have only an inverted output, so a chain's
@@ -173,8 +174,9 @@ Power
 -----
 
 The static IR-drop limit of 2.5% is shared between the block and the chip
-grid, since their drops add. The last sign-off run (runs/004) read 2.28% on
-VDD and 1.82% on VSS at the workload's power of 100.9 mW at TT. Of that,
+grid, since their drops add. The last sign-off run (runs/006) read 2.08% on
+VDD and 1.82% on VSS, both at the ref FIFO's register file near the west
+edge, at the workload's power of 102.4 mW at TT. Of that,
 81.2 mW is the macros': 41.2 mW from their typical-only views and 40.0 mW
 that the specification adds for the 12 instances, so the figures are
 estimates. The plan (Power) gives the power by clock domain at TT and SS.

@@ -287,3 +287,6 @@ What is still open
   the finish, the hand-off views and a full sign-off run.
 * The route stage's new version beyond global route.
 * Every figure that the pending list names for the routed layout.
+
+Run 006 continues from this placement with the trunk rule changed, and
+records the routed result and the sign-off run.

@@ -109,3 +109,14 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 160 to 280 violations from the 5th iteration
      - 22,122 (design area at the tree stage)
      - 005_closure.rst
+   * - 006
+     - e9c9d99 (tree, route), 6d37c73 (finish, sign-off)
+     - routed, GDS, full sign-off (finish from the route stage; the eco
+       stage stopped with RSZ-0074)
+     - +18.0 (func and capture, sign-off)
+     - 0
+     - +4.7 (FF, shift); +16.8 (FF, func)
+     - 0 gcells
+     - 0 router markers
+     - 22,118 (cells and macros)
+     - 006_routed_closure.rst
