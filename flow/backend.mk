@@ -82,9 +82,11 @@ eco_SETTINGS = BACKEND_THREADS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_NEIGHBOUR_
 # The SRAM and register file views have no layout, so their cells stay empty in the GDS.
 FILL_CELLS      = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
-# The finish starts from the eco stage's database, which has the slew and hold
-# repairs on extracted parasitics.
-FINISH_SOURCE  ?= eco
+# The finish starts from the route stage's database. The eco stage (slew and
+# hold repairs on extracted parasitics, FINISH_SOURCE=eco) completed on run 004's
+# routed database, but stops on run 006's with RSZ-0074 in its first session,
+# and run 006 met slew, setup and hold in every mode without it (runs/006).
+FINISH_SOURCE  ?= route
 finish_SETTINGS = BACKEND_THREADS FILL_CELLS FINISH_SOURCE
 
 # HANDOFF

@@ -25,14 +25,17 @@ The project's own target check misses two more items, on the same corner
 of the core_clk tree: core_clk insertion 359.4 ps against 350 ps (the same
 three solver flops, 23 um from their leaf buffer), and 109.4 ps of
 clock-path slew against the SDC's 75 ps at a leaf buffer input on the same
-branch. Every other check of sign-off passes in every mode at both corners
-(rtl, equiv, crossings, gatesim, routing, drc, lvs, power, ir, slack,
-electrical among them), and the project's netlist checks, the abstract check
-and the bench pass. `signoff/pending` lists the three open items with their
+branch. Every other check of sign-off passes (rtl, equiv, crossings, gatesim,
+routing, drc, lvs, power and ir among them; slack and electrical failed only
+on the stale rows), in every mode at both corners. The project's netlist
+checks, the abstract check and the bench pass. `signoff/pending` lists the three open items with their
 figures and causes. The fix is known (move the outlying flops to a nearer
 leaf and repair timing on the routed database), but the eco stage stopped on
-this database (RSZ-0074, then EST-0104 in four trial set-ups), so run 006's
-finish starts from the route stage (runs/006).
+this database (RSZ-0074, then EST-0104 in four trial set-ups), so the finish
+now starts from the route stage (FINISH_SOURCE = route, as in run 006; the
+eco stage stays as `make eco`). `make signoff` at the head of main rebuilds
+run 006 from a clean checkout; that clean rebuild has not been run (several
+hours: detailed routing alone took 2.4 hours in run 006).
 
 What changed since runs/004, with the run that showed it:
 
