@@ -553,33 +553,38 @@ specification adds a fixed power to each instance of a macro (8 x 4.0 mW,
 2 x 2.5 mW and 2 x 1.5 mW, 40.0 mW in all), which the report adds as
 sign-off does. The macros' figures are therefore estimates.
 
-.. list-table:: Power of runs/004's layout in milliwatts (estimates)
+.. list-table:: Power of runs/006's layout in milliwatts (estimates)
    :header-rows: 1
 
    * - group
      - TT
      - SS
    * - core_clk
-     - 18.40
-     - 15.84
+     - 19.88
+     - 17.43
    * - smp_clk
-     - 0.96
-     - 0.85
+     - 0.98
+     - 0.87
    * - hclk
      - 0.25
      - 0.26
+   * - scan_clk, crossings and the rest
+     - 0.01
+     - 0.02
    * - macros, from their views
-     - 41.18
-     - 41.18
+     - 41.19
+     - 41.19
    * - macros, the specification's figure
      - 40.00
      - 40.00
    * - total
-     - 100.80
-     - 98.15
+     - 102.30
+     - 99.76
 
-Sign-off's power check read 100.9 mW at TT on the same layout. Leakage is
-0.1 mW of core_clk's 18.4 mW at TT and 0.8 mW of its 15.8 mW at SS.
+Sign-off's power check read 102.4 mW at TT on the same layout (runs/006).
+Leakage is 0.12 mW of core_clk's 19.9 mW at TT and 0.85 mW of its 17.4 mW
+at SS. On runs/004's layout the report gave 100.80 mW at TT and 98.15 mW
+at SS.
 
 Clock trees
 -----------

@@ -246,6 +246,17 @@ mutator now follows buffers and inverters from QN to the next SI (commit
 234123d); run on run 006's netlist it bypasses the flop and the check
 rejects it (chain 0 traces 468 of 469 flops, 131 mismatches).
 
+``make power-report`` on the same layout, with the workload's activity
+(69,215 nets, 2,485 without a toggle)::
+
+   group        cells   total mW (TT)   total mW (SS)
+   core_clk     60137          19.88           17.43
+   smp_clk       2936           0.98            0.87
+   hclk          4145           0.25            0.26
+   macros          12          41.19           41.19   (from the typical views)
+   macro_mw        12          40.00           40.00   (the specification's figure)
+   total                      102.30           99.76
+
 Abstract (``make check-abstract``) passes on run 006's views and rejects the
 moved pin and the notch obstruction.
 
