@@ -140,9 +140,13 @@ ends on one of them (``u_solver.phase[1]`` to ``u_solver.op_b[2]``, +18.0 ps
 at SS), and it has that slack only because its capture clock arrives 55 ps
 late. Moved to ``u_core_clock_leaf_346`` without repair, it would miss setup
 by about 36 ps. A third trial script moved only the three solver flops
-(threshold 345 ps), unrouted their leaf nets and routed them again without
-the resizer, to see the clock figures; it had not finished when this record
-was written.
+(threshold 345 ps), unrouted their three leaf nets and routed them again
+without the resizer, to see the clock figures. Its detailed route stopped
+after two iterations (134, then 121 markers) with::
+
+   [ERROR DRT-1231] Pin u_gram_engine.hold_real\[133\]/D does not have access point
+
+on a cell that no edit touched, as in run 004's eco, so it gave no figures.
 
 Sign-off run
 ------------
@@ -228,9 +232,11 @@ and ``u_core_clock_leaf_342`` hang on ``u_core_clock_branch_10_0_net`` about
 40 um (Manhattan) from its buffer at (197.4, 53.7) um. The insertion miss
 comes from leaf_342 alone: every other core_clk sink arrives by 340 ps. The
 check names only the worst slew pin, so the other five over 75 ps at SS were
-not identified. The
-failing-input demonstrations of the check (insertion limit of 100 ps,
-clock-path limit of 40 ps) were rejected as before.
+not identified. make stopped at the failing check-targets, so its
+failing-input demonstrations ran afterwards on their own (``make
+check-targets-fails``, same database): the insertion limit of 100 ps and
+the clock-path limit of 40 ps were both rejected (150 of 9,356 clock pins
+over 40 ps).
 
 Netlist checks (``make netlist-checks``): controller (zero delay, on the
 synthesized netlist), controller_ss and controller_ff (final netlist with SDF,
