@@ -66,15 +66,33 @@ route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROU
                  SETUP_SLACK_MARGIN CTS_WIRE_LAYER
 
 # ECO
-# The eco's new wires are estimated on the global route as well, so it repairs
-# to the routing margins. Nets on cells within the halo of a new or resized cell
-# are routed again, as the new cell can block their pins' access points.
+# Clock pins moved on the routed database, as triples of pin, present driver and
+# new driver (run 006's tree; runs/006 and runs/007 give the figures):
+# - u_core_clock_leaf_342 sits west of the SRAM u_obs_ram2 and drove three solver
+#   flops east of it, 23 um away, at 359.4 ps and 68.3 ps of slew at TT. The
+#   leaf u_core_clock_leaf_346 beside them drives their neighbours at 304.7 ps.
+# - u_core_clock_leaf_342 and u_core_clock_leaf_343 hung on
+#   u_core_clock_branch_10_0 east of the same SRAM, whose M1 to M4 obstruction
+#   took their feed round the SRAM's south end (about 100 um of wire, 109 ps of
+#   slew at their inputs). u_core_clock_branch_9_0, south of the SRAM and
+#   ungated like the first, reaches them up the channel in about 45 um.
+ECO_CLOCK_MOVES = \
+  u_solver.op_b[2]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
+  u_solver.op_a[3]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
+  u_solver.op_a[5]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
+  u_core_clock_leaf_342/A u_core_clock_branch_10_0 u_core_clock_branch_9_0 \
+  u_core_clock_leaf_343/A u_core_clock_branch_10_0 u_core_clock_branch_9_0
+# Nets on the cells beside a pin that the router finds without access are
+# routed again with that pin's nets.
 ECO_NEIGHBOUR_HALO = 0.2
-# The eco times on the routed layout's extraction, whose fast hold matched
-# sign-off's in run 004 (4.4 ps), so its hold margin covers only the new and rerouted wires.
+# The eco times on the extraction, whose slack matched sign-off's within 0.1 ps
+# on run 006 (setup +18.0 against +18.0), so its margins cover only rounding.
+ECO_SETUP_MARGIN   = 10
 ECO_HOLD_MARGIN    = 10
-eco_SETTINGS = BACKEND_THREADS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_NEIGHBOUR_HALO ECO_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT \
-               SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN CTS_WIRE_LAYER ROUTE_END_ITERATION ROUTE_DRC_ROUNDS
+ECO_VT_PASSES      = 20
+eco_SETTINGS    = BACKEND_THREADS ECO_CLOCK_MOVES ECO_NEIGHBOUR_HALO SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER \
+                  ROUTE_END_ITERATION ROUTE_DRC_ROUNDS
+eco_vt_SETTINGS = BACKEND_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_PASSES SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER
 
 # FINISH
 # Filler only, since decap cells placed after routing can break spacing to the
@@ -82,11 +100,9 @@ eco_SETTINGS = BACKEND_THREADS ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ECO_NEIGHBOUR_
 # The SRAM and register file views have no layout, so their cells stay empty in the GDS.
 FILL_CELLS      = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 GDS_ALLOW_EMPTY = fakeram_.*|fakeregfile_.*
-# The finish starts from the route stage's database. The eco stage (slew and
-# hold repairs on extracted parasitics, FINISH_SOURCE=eco) completed on run 004's
-# routed database, but stops on run 006's with RSZ-0074 in its first session,
-# and run 006 met slew, setup and hold in every mode without it (runs/006).
-FINISH_SOURCE  ?= route
+# The finish starts from the eco stage's database (FINISH_SOURCE=route leaves
+# the eco out).
+FINISH_SOURCE  ?= eco
 finish_SETTINGS = BACKEND_THREADS FILL_CELLS FINISH_SOURCE
 
 # HANDOFF
@@ -111,7 +127,7 @@ STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export PLACE_ODB ROUTED_ODB HANDOFF_DIR
-export $(cts_SETTINGS) $(shift_SETTINGS) $(route_SETTINGS) $(eco_SETTINGS) $(finish_SETTINGS) $(handoff_SETTINGS)
+export $(cts_SETTINGS) $(shift_SETTINGS) $(route_SETTINGS) $(eco_SETTINGS) $(eco_vt_SETTINGS) $(finish_SETTINGS) $(handoff_SETTINGS)
 
 .PHONY: cts shift route eco finish gds handoff final-image
 
@@ -156,34 +172,42 @@ route: shift
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl || exit 1; \
 	done
 
-# Repairs the slew and timing misses that extraction shows on the routed database,
-# one session a mode as in the route stage. Detailed routing gets up to three
-# sessions, since the router can stop with DRT-1231 and the nets around that pin
-# are then unrouted for the next. FINISH_SOURCE=route leaves the stage out of the finish.
+# Clock pin moves with a global route of their nets, detailed routing and
+# extraction, then Vt swaps on that extraction in one session a mode, and each
+# mode timed again after the last. Detailed routing gets up to four sessions,
+# since the router can stop with DRT-1231, and the nets around that pin are then
+# unrouted for the next.
 ECO_STAGE   = STAGE_SETTINGS="$(call settings,eco)" $(STAGE)
-ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) \
-              $(BUILD_DIR)/5_2_route.spef
+ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
+ECO_VT      = STAGE_SETTINGS="$(call settings,eco_vt)" $(STAGE)
 eco: route
-	@ECO_STEP=repair $(ECO_STAGE) eco_func $(BUILD_DIR)/5_3_eco_func.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_2_route.odb \
-	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
-	@ECO_STEP=hold ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/5_3_eco_func.odb \
-	  $(ECO_STAGE) eco_shift $(BUILD_DIR)/5_3_eco_shift.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco_func.odb \
-	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
-	@ECO_STEP=hold ECO_MODE=capture ECO_INPUT=$(BUILD_DIR)/5_3_eco_shift.odb \
-	  $(ECO_STAGE) eco_capture $(BUILD_DIR)/5_3_eco_capture.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco_shift.odb \
+	@ECO_STEP=clock $(ECO_STAGE) eco_clock $(BUILD_DIR)/5_3_eco_clock.odb $(ECO_SCRIPTS) \
+	  $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
 	@rm -f $(BUILD_DIR)/5_3_eco_retry*.odb
-	@ECO_STEP=route $(ECO_STAGE) eco $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco_capture.odb \
-	  -- bash -c 'export ECO_INPUT=$(BUILD_DIR)/5_3_eco_capture.odb; \
-	  for ECO_ROUTE_ATTEMPT in 1 2 3; do \
+	@ECO_STEP=route $(ECO_STAGE) eco_route $(BUILD_DIR)/5_3_eco_routed.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco_clock.odb \
+	  -- bash -c 'export ECO_INPUT=$(BUILD_DIR)/5_3_eco_clock.odb; \
+	  for ECO_ROUTE_ATTEMPT in 1 2 3 4; do \
 	    export ECO_ROUTE_ATTEMPT; $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl && exit 0; \
 	    test -f $(BUILD_DIR)/5_3_eco_retry.odb || exit 1; \
 	    ECO_INPUT=$(BUILD_DIR)/5_3_eco_retry_$$ECO_ROUTE_ATTEMPT.odb; mv $(BUILD_DIR)/5_3_eco_retry.odb $$ECO_INPUT; \
 	  done; exit 1'
-	@for mode in shift capture; do \
+	@ECO_STEP=vt ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/5_3_eco_routed.odb ECO_OUTPUT=$(BUILD_DIR)/5_3_eco_vt_func.odb \
+	  $(ECO_VT) eco_vt_func $(BUILD_DIR)/5_3_eco_vt_func.odb $(ECO_SCRIPTS) $(FLOW_DIR)/vt_swap.tcl \
+	  $(BUILD_DIR)/5_3_eco_routed.odb $(BUILD_DIR)/5_3_eco.spef \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
+	@ECO_STEP=vt ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/5_3_eco_vt_func.odb ECO_OUTPUT=$(BUILD_DIR)/5_3_eco_vt_shift.odb \
+	  $(ECO_VT) eco_vt_shift $(BUILD_DIR)/5_3_eco_vt_shift.odb $(ECO_SCRIPTS) $(FLOW_DIR)/vt_swap.tcl \
+	  $(BUILD_DIR)/5_3_eco_vt_func.odb $(BUILD_DIR)/5_3_eco.spef \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
+	@ECO_STEP=vt ECO_MODE=capture ECO_INPUT=$(BUILD_DIR)/5_3_eco_vt_shift.odb ECO_OUTPUT=$(BUILD_DIR)/5_3_eco.odb \
+	  $(ECO_VT) eco_vt_capture $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(FLOW_DIR)/vt_swap.tcl \
+	  $(BUILD_DIR)/5_3_eco_vt_shift.odb $(BUILD_DIR)/5_3_eco.spef \
+	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
+	@for mode in func shift capture; do \
 	  ECO_STEP=report ECO_MODE=$$mode ECO_INPUT=$(BUILD_DIR)/5_3_eco.odb \
-	  $(ECO_STAGE) eco_$${mode}_extracted $(BUILD_DIR)/5_eco_$${mode}_timing.rpt \
-	  $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_3_eco.spef \
+	  $(ECO_VT) eco_$${mode}_report $(BUILD_DIR)/5_eco_$${mode}_timing.rpt \
+	  $(ECO_SCRIPTS) $(FLOW_DIR)/vt_swap.tcl $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_3_eco.spef \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl || exit 1; \
 	done
 

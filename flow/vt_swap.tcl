@@ -1,0 +1,146 @@
+# VT SWAPS
+# The Vt flavours of a cell share one layout. Setup misses take the slowest cell
+# of the worst path to SLVT, hold misses take the cell of the shortest path with
+# the most setup slack to the next slower flavour (SLVT to RVT to LVT). A swap
+# is kept only if the slack through the cell at the other corner stays inside its
+# margin. Clock tree cells, registers and macros are left alone.
+proc vt_twin {inst vt} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$vt" twin] || $twin eq $name} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc vt_of {inst} {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+    return $vt
+  }
+  return ""
+}
+
+proc swappable {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  if {[string match u_*_clock_* [$inst getName]]} {
+    return 0
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|TIE)} [$master getName]]} {
+    return 0
+  }
+  return [expr {[vt_of $inst] ne ""}]
+}
+
+proc swap_vt {inst vt} {
+  set twin [vt_twin $inst $vt]
+  set old [[$inst getMaster] getName]
+  replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$twin] 0]
+  return $old
+}
+
+proc worst_slack_through {inst delay corner} {
+  set worst INF
+  set pins [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  foreach path [find_timing_paths -through $pins -path_delay $delay -corner $corner] {
+    set slack [get_property $path slack]
+    if {$worst eq "INF" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Cells on a path, with the delay of the stage that each drives.
+proc path_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lappend cells [list $inst [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  return $cells
+}
+
+proc vt_repair {setup_margin hold_margin passes} {
+  set tried [dict create]
+  set swaps 0
+  foreach {check delay corner other_delay other_corner margin other_margin} \
+      [list setup max slow min fast $setup_margin $hold_margin hold min fast max slow $hold_margin $setup_margin] {
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+      set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin]
+      if {[llength $paths] == 0} {
+        break
+      }
+      # A path object lasts only until the next timing query, so the cells and
+      # endpoints of every path are read first.
+      set worklist {}
+      foreach path $paths {
+        lappend worklist [list [get_property $path endpoint] [path_cells $path]]
+      }
+      set progress 0
+      foreach item $worklist {
+        lassign $item endpoint cells
+        set now [find_timing_paths -to $endpoint -path_delay $delay -corner $corner]
+        if {[llength $now] == 0 || [get_property [lindex $now 0] slack] >= $margin} {
+          continue
+        }
+        set candidates {}
+        foreach cell $cells {
+          lassign $cell inst stage
+          if {![swappable $inst] || [dict exists $tried [$inst getName]]} {
+            continue
+          }
+          set vt [vt_of $inst]
+          if {$check eq "setup"} {
+            if {$vt eq "SL"} {
+              continue
+            }
+            lappend candidates [list $inst $stage SL]
+          } else {
+            set slower [dict get {SL R R L L ""} $vt]
+            if {$slower eq "" || [vt_twin $inst $slower] eq ""} {
+              continue
+            }
+            set setup_slack [worst_slack_through $inst max slow]
+            if {$setup_slack eq "INF"} {
+              set setup_slack 1e30
+            }
+            lappend candidates [list $inst $setup_slack $slower]
+          }
+        }
+        if {[llength $candidates] == 0} {
+          continue
+        }
+        lassign [lindex [lsort -real -decreasing -index 1 $candidates] 0] inst - vt
+        dict set tried [$inst getName] 1
+        set old [swap_vt $inst $vt]
+        set other [worst_slack_through $inst $other_delay $other_corner]
+        if {$other ne "INF" && $other < $other_margin} {
+          replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$old] 0]
+        } else {
+          incr swaps
+          incr progress
+        }
+      }
+      set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner] 0] slack]
+      puts [format "eco: %s pass %d, %d paths under %.1f ps, %d swaps kept, worst now %.1f ps" \
+        $check $pass [llength $paths] $margin $progress $worst]
+      if {$progress == 0} {
+        break
+      }
+    }
+  }
+  puts "eco: $swaps Vt swaps"
+  return $swaps
+}
