@@ -1,7 +1,7 @@
 # VT SWAPS
 # The Vt flavours of a cell share one layout. Setup misses take the slowest cell
 # of the worst path to SLVT, hold misses take the cell of the shortest path with
-# the most setup slack to the next slower flavour (SLVT to RVT to LVT). A swap
+# the most setup slack to the next slower flavour (SLVT to LVT to RVT). A swap
 # is kept only if the slack through the cell at the other corner stays inside its
 # margin. Clock tree cells, registers and macros are left alone.
 proc vt_twin {inst vt} {
@@ -55,18 +55,27 @@ proc worst_slack_through {inst delay corner} {
   return $worst
 }
 
-# Cells on a path, with the delay of the stage that each drives.
+# Cells of a path's data part, with the delay of the stage that each drives.
+# The points begin at the clock port with the launch clock's tree, which is
+# left out: a swap there would move every path under that tree.
 proc path_cells {path} {
+  set start [get_property $path startpoint]
   set cells {}
   set previous ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
+    if {$previous eq "" && $pin ne $start} {
+      continue
+    }
     if {$previous ne "" && [get_property $pin direction] eq "output"} {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       lappend cells [list $inst [expr {$arrival - $previous}]]
     }
     set previous $arrival
+  }
+  if {$previous eq ""} {
+    error "eco: the startpoint [get_full_name $start] is not among its path's points"
   }
   return $cells
 }
@@ -108,7 +117,7 @@ proc vt_repair {setup_margin hold_margin passes} {
             }
             lappend candidates [list $inst $stage SL]
           } else {
-            set slower [dict get {SL R R L L ""} $vt]
+            set slower [dict get {SL L L R R ""} $vt]
             if {$slower eq "" || [vt_twin $inst $slower] eq ""} {
               continue
             }
@@ -131,9 +140,16 @@ proc vt_repair {setup_margin hold_margin passes} {
         } else {
           incr swaps
           incr progress
+          puts "eco: $check [$inst getName] $old to [[$inst getMaster] getName]"
         }
       }
-      set worst [get_property [lindex [find_timing_paths -path_delay $delay -corner $corner] 0] slack]
+      set worst INF
+      foreach path [find_timing_paths -path_delay $delay -corner $corner] {
+        set slack [get_property $path slack]
+        if {$worst eq "INF" || $slack < $worst} {
+          set worst $slack
+        }
+      }
       puts [format "eco: %s pass %d, %d paths under %.1f ps, %d swaps kept, worst now %.1f ps" \
         $check $pass [llength $paths] $margin $progress $worst]
       if {$progress == 0} {
