@@ -91,24 +91,23 @@ slow corner, from the pin to the register and SRAM clock pins:
      - skew
      - source
    * - core_clk
-     - 303.6 ps
-     - 359.4 ps
-     - 74.1 ps
-     - runs/006, routed and extracted
+     - 304.4 ps
+     - 322.5 ps
+     - 36.4 ps
+     - runs/007, routed and extracted
    * - smp_clk
      - 220.7 ps
      - 234.4 ps
      - 28.8 ps
-     - runs/006, routed and extracted
+     - runs/007, routed and extracted
    * - hclk
      - 201.0 ps
      - 231.3 ps
      - 45.7 ps
-     - runs/006, routed and extracted
+     - runs/007, routed and extracted
 
-core_clk's latest arrival misses the 350 ps target: three solver flops far
-from their leaf buffer arrive at 359.4 ps, and every other sink by 340 ps
-(runs/006, pending). At the fast corner core_clk spans 188.3 to 258.7 ps.
+At the fast corner core_clk spans 188.6 to 215.1 ps, smp_clk 136.3 to
+158.4 ps and hclk 118.9 to 151.3 ps (runs/007, target check).
 All of these figures rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -163,7 +162,7 @@ Test
 * In a capture window the controller selected by test_domain gives exactly
   two functional pulses after scan_en falls. 2'b11 and 2'b00 select none.
 * The 16 scan chains run from scan_in[i] to scan_out[i], and the flow writes
-  their order to ``scan_chains.txt``. In runs/006 they hold 7,503 flops,
+  their order to ``scan_chains.txt``. In runs/007 they hold 7,503 flops,
   469 on each chain but chain 8 (468). Chain 13 passes from core_clk to
   smp_clk flops and chain 14 from smp_clk to hclk flops, each through one
   lockup latch. The flops have only an inverted output, so a chain's
@@ -174,9 +173,9 @@ Power
 -----
 
 The static IR-drop limit of 2.5% is shared between the block and the chip
-grid, since their drops add. The last sign-off run (runs/006) read 2.08% on
-VDD and 1.82% on VSS, both at the ref FIFO's register file near the west
-edge, at the workload's power of 102.4 mW at TT. Of that,
+grid, since their drops add. Sign-off on runs/007's layout read 2.08% on
+VDD and 1.82% on VSS (as on runs/006's), both at the ref FIFO's register
+file near the west edge, at the workload's power of 102.4 mW at TT. Of that,
 81.2 mW is the macros': 41.2 mW from their typical-only views and 40.0 mW
 that the specification adds for the 12 instances, so the figures are
 estimates. The plan (Power) gives the power by clock domain at TT and SS.

@@ -581,7 +581,9 @@ sign-off does. The macros' figures are therefore estimates.
      - 102.30
      - 99.76
 
-Sign-off's power check read 102.4 mW at TT on the same layout (runs/006).
+Sign-off's power check read 102.4 mW at TT on the same layout (runs/006),
+and 102.4 mW again on runs/007's layout (its eco moved five clock pins and
+swapped ten cells' Vt); the report by group was not repeated on runs/007.
 Leakage is 0.12 mW of core_clk's 19.9 mW at TT and 0.85 mW of its 17.4 mW
 at SS. On runs/004's layout the report gave 100.80 mW at TT and 98.15 mW
 at SS.
