@@ -120,3 +120,14 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers
      - 22,118 (cells and macros)
      - 006_routed_closure.rst
+   * - 007
+     - 76fd5a6 (eco, finish, sign-off); run 006's route
+     - eco on run 006's routed database (five clock pins moved, ten Vt
+       swaps), GDS, full sign-off
+     - +10.4 (func and capture, sign-off)
+     - 0
+     - +4.2 (FF, every mode)
+     - 0 gcells
+     - 0 router markers
+     - 22,118 (cells and macros)
+     - 007_clock_eco.rst

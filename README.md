@@ -10,52 +10,63 @@ SRAM macros, with an L-shaped outline around the actuator's notch.
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: not signed off; release 1.0 is not declared.** The RTL is frozen
-(doc/plan.rst, RTL freeze), and the outline is the one declared at freeze.
-The last full sign-off run is that of runs/006 (`make signoff` on the routed
-layout of run 006, commit 6d37c73 for the finish and sign-off, e9c9d99 for
-the tree and route; figures in runs/signoff.csv). Its verdict is SIGNOFF
-FAIL, on one real miss and on five pending rows under which nothing failed
-any more (now removed):
+**Status: SIGNOFF PASS on run 007; not signed off by the project's own
+target check (one miss, below); release 1.0 is not declared, since a
+clean-checkout `make signoff` has not been run.** The RTL is frozen
+(doc/plan.rst, RTL freeze), and the outline is the one declared at freeze. The layout of record is run 007
+(runs/007): run 006's routed database with the eco stage on it, which moves
+five clock pins to nearer tree drivers, routes their nets again and repairs
+setup by ten Vt swaps (commits f440122 and 76fd5a6 for the eco, 76fd5a6 for
+the finish, hand-off views and sign-off; e9c9d99 for the tree and route).
+Sign-off on run 007 reads:
 
-* `clocks`: 3 register clock pins over 60 ps at TT, worst 68.3 ps at
-  u_solver.op_b[2]/CLK.
+```
+SIGNOFF PASS oeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
 
-The project's own target check misses two more items, on the same corner
-of the core_clk tree: core_clk insertion 359.4 ps against 350 ps (the same
-three solver flops, 23 um from their leaf buffer), and 109.4 ps of
-clock-path slew against the SDC's 75 ps at a leaf buffer input on the same
-branch. Every other check of sign-off passes (rtl, equiv, crossings, gatesim,
-routing, drc, lvs, power and ir among them; slack and electrical failed only
-on the stale rows), in every mode at both corners. The project's netlist
-checks, the abstract check and the bench pass. `signoff/pending` lists the three open items with their
-figures and causes. The fix is known (move the outlying flops to a nearer
-leaf and repair timing on the routed database), but the eco stage stopped on
-this database (RSZ-0074, then EST-0104 in four trial set-ups), so the finish
-now starts from the route stage (FINISH_SOURCE = route, as in run 006; the
-eco stage stays as `make eco`). `make signoff` at the head of main rebuilds
-run 006 from a clean checkout; that clean rebuild has not been run (several
-hours: detailed routing alone took 2.4 hours in run 006).
+in every mode at both corners (setup +10.4 ps, hold +4.2 ps, clock-pin
+slew at TT 59.1 ps, 0 router markers, drc and lvs pass; runs/signoff.csv).
+The run before it failed only on a pending row whose item now passed, which
+was then removed (runs/007).
+
+The project's target check misses one item: clock-path slew, 84.4 ps at
+u_core_clock_region_4/A at SS against the SDC's 75 ps, on 4 of 9,356
+clock-tree pins (2 at FF), two on a long trunk net and two on the net of one
+solver clock gate. It stays in `signoff/pending` with its cause; fixing it
+needs repeaters or a cloned gate and another detailed route of about two
+hours. Insertion (322.5 ps against 350), skew (36.4 ps at SS, 26.5 at FF),
+sink slew at TT (59.1 ps against 60) and the SLVT share pass. The project's
+netlist checks (controller with and without SDF, X, scan shift), the
+abstract check and every demonstration pass or reject as they must on run
+007. The parts of `make signoff` ran as separate make targets side by side
+on run 007's build folder (runs/007); `make signoff` at the head of main
+rebuilds the same from a clean checkout, which takes several hours
+(detailed routing took 2.4 hours in the route stage and 2.3 in the eco) and
+has not been run.
 
 What changed since runs/004, with the run that showed it:
 
 * Synthesis keeps the RTL's register names (arrays mapped word by word,
   state machines not recoded, every flop kept): sign-off's rtl check passes
-  (runs/005 trial, runs/006 sign-off), where runs/004 had 1,697 registers
-  and 34 RAM inputs different.
+  (runs/005 trial, runs/006 and runs/007 sign-off), where runs/004 had 1,697
+  registers and 34 RAM inputs different.
 * coef_first, coef_last and coef_enable are known after reset: the
-  four-state check passes (runs/006).
+  four-state check passes (runs/006, runs/007).
 * The core_clk tree is laid out by script from the pin at the sinks'
-  centroid. Routed (runs/006): mean 303.6 ps, skew 74.1 ps at SS and 70.4 ps
-  at FF, against a latest arrival of 372.7 ps and skew of 94.4 / 82.9 ps in
-  runs/004. The trunk carries
-  a double-spacing rule at default width; at double width the router did not
-  converge (run 005).
+  centroid, and the eco moved the pins of one leaf whose feed went round an
+  SRAM. Routed (runs/007): mean 304.4 ps, latest 322.5 ps, skew 36.4 ps at
+  SS and 26.5 ps at FF, against a latest arrival of 372.7 ps and skew of
+  94.4 / 82.9 ps in runs/004 and 359.4 / 74.1 ps in runs/006. The trunk
+  carries a double-spacing rule at default width; at double width the
+  router did not converge (run 005).
 * The test-mode path from core_rst_n to hrdata is bounded by the scan_clk
-  period that captures it; shift and capture now meet setup and hold
-  (runs/006).
+  period that captures it; shift and capture meet setup and hold (runs/006,
+  runs/007).
 * Slew, capacitance, setup and hold are repaired in every mode after global
-  route; the routed layout has no slew miss in sign-off (runs/006).
+  route; the routed layout has no slew miss in sign-off (runs/006). The eco
+  stage on the routed database adds no cell and keeps every footprint: clock
+  pin moves, a detailed route with a retry on DRT-1231, and Vt swaps on the
+  extraction in each mode (runs/007).
 * Hand-off views, the abstract check, the controller check on the routed
   netlist with SDF at SS and FF, and the power report by clock domain.
 
@@ -63,24 +74,23 @@ What changed since runs/004, with the run that showed it:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/006 |
-| setup, func and capture, SS | 0 ps | +18.0 ps (u_solver.phase[1] to op_b[2]) | runs/006, sign-off |
-| setup, shift, SS | 0 ps | +165.3 ps | runs/006, sign-off |
-| hold, func and capture, FF | 0 ps | +16.8 ps | runs/006, sign-off |
-| hold, shift, FF | 0 ps | +4.7 ps (scan_in[5]) | runs/006, sign-off |
-| insertion delay, core_clk / smp_clk, SS | 350 ps | **359.4 ps (miss)** / 234.4 ps | runs/006, `make check-targets` |
-| skew per domain, SS / FF | 80 ps | core_clk 74.1 / 70.4, smp_clk 28.8 / 22.1, hclk 45.7 / 32.4 ps | runs/006, `make check-targets` |
-| clock-path slew, SS and FF | 75 ps (SDC) | **109.4 ps at u_core_clock_leaf_343/A (miss, 6 pins at SS)** | runs/006, `make check-targets` |
-| register clock-pin slew, TT | 60 ps | **68.3 ps (miss, 3 pins)** | runs/006, sign-off |
-| port skew against the mean arrival | sign-off's budget | pass | runs/006, sign-off |
-| SLVT share of cells | 35% | 8.1% | runs/006, `make check-targets` |
-| static IR drop | 2.5% | 2.08% (14.6 mV) | runs/006, sign-off |
-| power at TT, workload | none | 102.4 mW, of which 81.2 mW macros (40.0 mW the specification's per-instance figure) | runs/006, sign-off |
-| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 58.2% routed | runs/006, `make check-targets` |
-| standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/006 |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/006, sign-off |
-| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/006, sign-off |
-| mutants caught, all / control | 85% / 70% | 86.7% / 75% | runs/006, sign-off |
+| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/007 |
+| setup, func and capture, SS | 0 ps | +10.4 ps (u_solver.phase[0] to op_b[2]) | runs/007, sign-off |
+| setup, shift, SS | 0 ps | +165.4 ps | runs/007, sign-off |
+| hold, every mode, FF | 0 ps | +4.2 ps (u_solver.op_a[3] to the scan input of stage_b[0][6]) | runs/007, sign-off |
+| insertion delay, core_clk / smp_clk, SS | 350 ps | 322.5 ps / 234.4 ps | runs/007, `make check-targets` |
+| skew per domain, SS / FF | 80 ps | core_clk 36.4 / 26.5, smp_clk 28.8 / 22.1, hclk 45.7 / 32.4 ps | runs/007, `make check-targets` |
+| clock-path slew, SS and FF | 75 ps (SDC) | **84.4 ps at u_core_clock_region_4/A (miss, 4 pins at SS, 2 at FF)** | runs/007, `make check-targets` |
+| register clock-pin slew, TT | 60 ps | 59.1 ps | runs/007, sign-off and `make check-targets` |
+| port skew against the mean arrival | sign-off's budget | pass | runs/007, sign-off |
+| SLVT share of cells | 35% | 8.1% | runs/007, `make check-targets` |
+| static IR drop | 2.5% | 2.08% (14.6 mV) | runs/007, sign-off |
+| power at TT, workload | none | 102.4 mW, of which 81.2 mW macros (40.0 mW the specification's per-instance figure) | runs/007, sign-off |
+| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 58.2% routed | runs/007, `make check-targets` |
+| standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/007 (run 006's synthesis) |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/007, sign-off |
+| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/007, sign-off |
+| mutants caught, all / control | 85% / 70% | 86.7% / 75% | runs/007, sign-off |
 
 Every timing and power figure above rests on the fake SRAM macros'
 typical-only views, so each is an estimate. The outline at RTL freeze is a
@@ -118,6 +128,7 @@ scratch disk.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, and the flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
+| `make eco` | the tree, route and eco stages: clock pin moves on the routed database, their detailed route, and Vt swaps in each mode (the finish starts from it) |
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks, the target check and the abstract check, each with its failing-input demonstration |
 | `make power-report` | power of the final layout at TT and SS by clock domain and for the macros, with the workload's activity |
 | `make layout-picture` | the picture above, from the final layout |
