@@ -39,10 +39,11 @@ sink slew at TT (59.1 ps against 60) and the SLVT share pass. The project's
 netlist checks (controller with and without SDF, X, scan shift), the
 abstract check and every demonstration pass or reject as they must on run
 007. The parts of `make signoff` ran as separate make targets side by side
-on run 007's build folder (runs/007); `make signoff` at the head of main
-rebuilds the same from a clean checkout, which takes several hours
-(detailed routing took 2.4 hours in the route stage and 2.3 in the eco) and
-has not been run.
+on run 007's build folder (runs/007). `make signoff` at the head of main
+runs every stage from a clean checkout, which takes several hours (detailed
+routing took 2.4 hours in the route stage and 2.3 in the eco) and has not
+been run. The eco's clock pin moves name run 006's tree cells; the stage
+checks each pin's present driver and stops if a rebuild's tree differs.
 
 What changed since runs/004, with the run that showed it:
 
