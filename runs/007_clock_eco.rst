@@ -72,6 +72,13 @@ The resizer-based eco of runs 004 and 006 is replaced (commits f440122,
   flavours share one layout, so the wires stay valid.
 * ``report``: each mode timed on the extraction after the last swap.
 
+The check of a move's present driver was seen to stop the stage: the clock
+step with the triple ``u_solver.op_b[2]/CLK u_core_clock_leaf_343
+u_core_clock_leaf_346`` (a wrong present driver) on run 006's database, in a
+scratch folder, ended with::
+
+   Error: eco.tcl, 217 eco: u_solver.op_b[2]/CLK is not driven by u_core_clock_leaf_343
+
 Trials of the Vt step on run 006's database (func, setup margin 30 ps, hold
 margin 20 ps, scratch folder, 4 threads) found two faults before the stage
 ran: path objects used after the next timing query (a crash in
