@@ -553,15 +553,15 @@ specification adds a fixed power to each instance of a macro (8 x 4.0 mW,
 2 x 2.5 mW and 2 x 1.5 mW, 40.0 mW in all), which the report adds as
 sign-off does. The macros' figures are therefore estimates.
 
-.. list-table:: Power of runs/006's layout in milliwatts (estimates)
+.. list-table:: Power of runs/007's layout in milliwatts (estimates)
    :header-rows: 1
 
    * - group
      - TT
      - SS
    * - core_clk
-     - 19.88
-     - 17.43
+     - 19.85
+     - 17.41
    * - smp_clk
      - 0.98
      - 0.87
@@ -578,15 +578,14 @@ sign-off does. The macros' figures are therefore estimates.
      - 40.00
      - 40.00
    * - total
-     - 102.30
-     - 99.76
+     - 102.28
+     - 99.75
 
-Sign-off's power check read 102.4 mW at TT on the same layout (runs/006),
-and 102.4 mW again on runs/007's layout (its eco moved five clock pins and
-swapped ten cells' Vt); the report by group was not repeated on runs/007.
+Sign-off's power check read 102.4 mW at TT on the same layout (runs/007).
 Leakage is 0.12 mW of core_clk's 19.9 mW at TT and 0.85 mW of its 17.4 mW
-at SS. On runs/004's layout the report gave 100.80 mW at TT and 98.15 mW
-at SS.
+at SS. On runs/006's layout, before the eco, the report gave 102.30 mW at
+TT and 99.76 mW at SS (core_clk 19.88 and 17.43 mW); on runs/004's, 100.80
+and 98.15 mW.
 
 Clock trees
 -----------

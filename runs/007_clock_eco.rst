@@ -253,6 +253,16 @@ root in functional mode of 62.3 / 64.2 / 57.6 ps at SS and 36.0 / 36.9 /
 faulty netlists. The abstract check passed and rejected both bad
 abstracts.
 
+Power by group
+--------------
+
+``make power-report`` at commit 29f876a on run 007's layout (the workload's
+activity recorded again on its netlist, 2,485 of 69,215 nets without a
+toggle) gave 102.28 mW at TT and 99.75 mW at SS: core_clk 19.85 / 17.41 mW,
+smp_clk 0.98 / 0.87, hclk 0.25 / 0.26, the rest 0.01 / 0.02, macros 41.19
+from their views and 40.00 from the specification (estimates). Run 006's
+layout gave 102.30 and 99.76 mW.
+
 Run time
 --------
 

@@ -86,7 +86,7 @@ What changed since runs/004, with the run that showed it:
 | port skew against the mean arrival | sign-off's budget | pass | runs/007, sign-off |
 | SLVT share of cells | 35% | 8.1% | runs/007, `make check-targets` |
 | static IR drop | 2.5% | 2.08% (14.6 mV) | runs/007, sign-off |
-| power at TT, workload | none | 102.4 mW, of which 81.2 mW macros (40.0 mW the specification's per-instance figure) | runs/007, sign-off |
+| power at TT, workload | none | 102.4 mW, of which 81.2 mW macros (40.0 mW the specification's per-instance figure); by group 102.28 mW at TT and 99.75 mW at SS, core_clk 19.85 / 17.41 mW (doc/plan.rst, Power) | runs/007, sign-off and `make power-report` |
 | utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 58.2% routed | runs/007, `make check-targets` |
 | standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/007 (run 006's synthesis) |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/007, sign-off |
