@@ -205,14 +205,20 @@ include flow/backend.mk
 # SIGN-OFF
 # The whole flow to GDS and the hand-off views, the sign-off command, and the project's own netlist checks.
 .PHONY: signoff netlist-checks
-# Every part runs even when an earlier one fails, and the target fails if any did.
+# The four parts run side by side, each into a log of its own that is printed
+# when all have ended (about 30 minutes, against 50 one after another). Every
+# part runs even when another fails, and the target fails if any did.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_LOGS = $(BUILD_DIR)/logs/signoff_parts
 signoff: finish handoff
-	@failed=0; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) --no-print-directory netlist-checks || failed=1; \
-	$(MAKE) --no-print-directory -k check-targets check-targets-fails || failed=1; \
-	$(MAKE) --no-print-directory -k check-abstract check-abstract-fails || failed=1; \
+	@mkdir -p $(SIGNOFF_LOGS); \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/1_signoff_run.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory netlist-checks > $(SIGNOFF_LOGS)/2_netlist_checks.log 2>&1 & netlist=$$!; \
+	$(MAKE) --no-print-directory -k check-targets check-targets-fails > $(SIGNOFF_LOGS)/3_targets.log 2>&1 & targets=$$!; \
+	$(MAKE) --no-print-directory -k check-abstract check-abstract-fails > $(SIGNOFF_LOGS)/4_abstract.log 2>&1 & abstract=$$!; \
+	failed=0; \
+	for part in $$run $$netlist $$targets $$abstract; do wait $$part || failed=1; done; \
+	for log in $(SIGNOFF_LOGS)/*.log; do echo "== $$log"; cat $$log; done; \
 	exit $$failed
 
 netlist-checks: finish

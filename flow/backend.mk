@@ -1,5 +1,7 @@
-# The back-end stages run on 6 threads. Their results repeat only at a fixed count.
-BACKEND_THREADS  = 6
+# The back-end stages run on 14 threads of the machine's 15 (6 up to run 007,
+# whose detailed routes took 143 and 136 minutes). Their results repeat only at
+# a fixed count.
+BACKEND_THREADS  = 14
 OPENROAD_BACKEND = openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 
 # CLOCK TREE
@@ -24,6 +26,11 @@ CTS_GATE_CLUSTER_DIAMETER = 25
 # ten, the trunk's far ends had 156 ps of slew and the large gates' nets up to 80.
 CTS_CORE_REGIONS        = 8
 CTS_TRUNK_REPEATERS     = 3
+# Units further than this (um, Manhattan) from their trunk repeater get a second
+# repeater. Routed, u_core_clock_trunk_1's units 121 um and 75 um away had 84.3
+# and 75.9 ps of slew at the slow corner, over the 75 ps clock-path limit, and
+# the units within 70 um of a trunk repeater at most 64.7 ps (run 006's tree).
+CTS_TRUNK_REACH         = 70
 CTS_REGION_BUFFER       = BUFx24_ASAP7_75t_SL
 CTS_BRANCH_SIZE         = 6
 CTS_BRANCH_BUFFER       = BUFx16f_ASAP7_75t_SL
@@ -31,6 +38,11 @@ CTS_LEAF_SIZE           = 30
 CTS_LEAF_SPAN           = 45
 CTS_LEAF_BUFFER         = BUFx16f_ASAP7_75t_SL
 CTS_CLOCK_GATE_LARGE    = ICGx5_ASAP7_75t_SL
+# Gates with more than four leaf buffers become ICGx8DC: u_solver._3409_, an
+# ICGx5 over five leaf buffers 37 um apart, gave 84.2 ps of slew at
+# u_core_clock_leaf_284/A at the slow corner once routed (run 006's tree, run 007).
+CTS_GATE_XL_LEAVES      = 4
+CTS_CLOCK_GATE_XL       = ICGx8DC_ASAP7_75t_SL
 CTS_BALANCE_MARGIN      = 10
 CTS_PAD_BUFFER          = BUFx4f_ASAP7_75t_SL
 CTS_WIRE_LAYER          = M5
@@ -39,8 +51,8 @@ CTS_APPLY_NDR           = none
 HOLD_SLACK_MARGIN       = 25
 HOLD_MAX_BUFFER_PERCENT = 30
 cts_SETTINGS = BACKEND_THREADS CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_DRIVER CTS_CLOCK_GATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
-               CTS_CORE_REGIONS CTS_TRUNK_REPEATERS CTS_REGION_BUFFER CTS_BRANCH_SIZE CTS_BRANCH_BUFFER CTS_LEAF_SIZE CTS_LEAF_SPAN \
-               CTS_LEAF_BUFFER CTS_CLOCK_GATE_LARGE CTS_BALANCE_MARGIN CTS_PAD_BUFFER \
+               CTS_CORE_REGIONS CTS_TRUNK_REPEATERS CTS_TRUNK_REACH CTS_REGION_BUFFER CTS_BRANCH_SIZE CTS_BRANCH_BUFFER CTS_LEAF_SIZE CTS_LEAF_SPAN \
+               CTS_LEAF_BUFFER CTS_CLOCK_GATE_LARGE CTS_GATE_XL_LEAVES CTS_CLOCK_GATE_XL CTS_BALANCE_MARGIN CTS_PAD_BUFFER CTS_CLOCK_MOVES \
                HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN
 
 # SHIFT MODE
@@ -65,9 +77,10 @@ route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROU
                  ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS \
                  SETUP_SLACK_MARGIN CTS_WIRE_LAYER
 
-# ECO
-# Clock pins moved on the routed database, as triples of pin, present driver and
-# new driver (run 006's tree; runs/006 and runs/007 give the figures):
+# CLOCK PIN MOVES
+# Clock pins moved to other tree cells once the core_clk tree is laid out, as
+# triples of pin, present driver and new driver (run 006's tree, moved on its
+# routed database by run 007's eco; runs/006 and runs/007 give the figures):
 # - u_core_clock_leaf_342 sits west of the SRAM u_obs_ram2 and drove three solver
 #   flops east of it, 23 um away, at 359.4 ps and 68.3 ps of slew at TT. The
 #   leaf u_core_clock_leaf_346 beside them drives their neighbours at 304.7 ps.
@@ -76,12 +89,20 @@ route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROU
 #   took their feed round the SRAM's south end (about 100 um of wire, 109 ps of
 #   slew at their inputs). u_core_clock_branch_9_0, south of the SRAM and
 #   ungated like the first, reaches them up the channel in about 45 um.
-ECO_CLOCK_MOVES = \
+# A pin not on its present driver stops the stage, so a changed tree cannot take
+# moves meant for another.
+CTS_CLOCK_MOVES = \
   u_solver.op_b[2]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
   u_solver.op_a[3]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
   u_solver.op_a[5]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
   u_core_clock_leaf_342/A u_core_clock_branch_10_0 u_core_clock_branch_9_0 \
   u_core_clock_leaf_343/A u_core_clock_branch_10_0 u_core_clock_branch_9_0
+
+# ECO
+# Clock pins moved on the routed database, as triples like CTS_CLOCK_MOVES. The
+# moves are made at the tree stage now, and with none here the eco keeps the
+# route stage's detailed route.
+ECO_CLOCK_MOVES =
 # Nets on the cells beside a pin that the router finds without access are
 # routed again with that pin's nets.
 ECO_NEIGHBOUR_HALO = 0.2
@@ -134,7 +155,8 @@ export $(cts_SETTINGS) $(shift_SETTINGS) $(route_SETTINGS) $(eco_SETTINGS) $(eco
 # STAGES
 cts: $(CTS_AFTER)
 	@STAGE_SETTINGS="$(call settings,cts)" $(STAGE) cts $(BUILD_DIR)/5_1_cts.odb \
-	  $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(PLACE_ODB) \
+	  $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_moves.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl \
+	  $(PLATFORM_TCL) $(CONSTRAINTS) $(PLACE_ODB) \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/cts.tcl
 
 # Hold repair with the shift mode's constraints, in a session of its own.
@@ -178,7 +200,7 @@ route: shift
 # since the router can stop with DRT-1231, and the nets around that pin are then
 # unrouted for the next.
 ECO_STAGE   = STAGE_SETTINGS="$(call settings,eco)" $(STAGE)
-ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
+ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_moves.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
 ECO_VT      = STAGE_SETTINGS="$(call settings,eco_vt)" $(STAGE)
 eco: route
 	@ECO_STEP=clock $(ECO_STAGE) eco_clock $(BUILD_DIR)/5_3_eco_clock.odb $(ECO_SCRIPTS) \
@@ -212,12 +234,15 @@ eco: route
 	done
 
 # The technology file names its LEFs relative to the DEF's folder, or the vias are lost.
+# It is replaced only when its content changes, since the sign-off parts make
+# this target side by side and the GDS stage hashes the file.
 finish: $(FINISH_SOURCE)
 	@STAGE_SETTINGS="$(call settings,finish)" $(STAGE) finish $(BUILD_DIR)/6_final.odb \
 	  $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS) $(ROUTED_ODB) \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/finish.tcl
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(KLAYOUT_TECH) --reference-dir $(BUILD_DIR) --lef-files $(STREAM_LEFS)
+	  --output $(KLAYOUT_TECH).$$$$ --reference-dir $(BUILD_DIR) --lef-files $(STREAM_LEFS) && \
+	  if cmp -s $(KLAYOUT_TECH).$$$$ $(KLAYOUT_TECH); then rm $(KLAYOUT_TECH).$$$$; else mv $(KLAYOUT_TECH).$$$$ $(KLAYOUT_TECH); fi
 	@GDS_ALLOW_EMPTY="$(GDS_ALLOW_EMPTY)" STAGE_SETTINGS="GDS_ALLOW_EMPTY=$(GDS_ALLOW_EMPTY)" \
 	  $(STAGE) gds $(BUILD_DIR)/6_final.gds \
 	  $(KLAYOUT_TECH) $(BUILD_DIR)/6_final.def $(STREAM_GDS) \
@@ -230,7 +255,7 @@ gds: finish
 # Liberty and SPEF come from one session a corner, with only that corner loaded,
 # and each mode's SDC from a session of its own.
 handoff: $(addprefix handoff-,$(HANDOFF_CORNERS)) $(addprefix handoff-sdc-,$(HANDOFF_MODES))
-	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cmp -s $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds || cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 
 $(addprefix handoff-,$(HANDOFF_CORNERS)): handoff-%: finish
 	@mkdir -p $(HANDOFF_DIR)

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/chains.tcl
+source $::env(FLOW_DIR)/clock_moves.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $::env(PLACE_ODB)
@@ -271,7 +272,9 @@ foreach region [bisect $units [expr {1.05 * $total / $::env(CTS_CORE_REGIONS)}] 
         lappend region_units $iterm
         continue
       }
-      if {[llength $gate_leaves] > 2} {
+      if {[llength $gate_leaves] > $::env(CTS_GATE_XL_LEAVES)} {
+        $gate swapMaster [$db findMaster $::env(CTS_CLOCK_GATE_XL)]
+      } elseif {[llength $gate_leaves] > 2} {
         $gate swapMaster [$db findMaster $::env(CTS_CLOCK_GATE_LARGE)]
       }
       place_clock_cell $gate {*}[centroid $gate_leaves]
@@ -313,7 +316,39 @@ foreach group [bisect $trunk_items [expr {[llength $trunk_items] / double($::env
   lappend trunk_nets [[$inst findITerm Y] getNet]
   incr trunk_count
 }
+
+# A unit more than CTS_TRUNK_REACH um from its trunk repeater is fed through a
+# second repeater, halfway between the first and the centroid of such units.
+foreach net $trunk_nets {
+  set driver [$net getFirstOutput]
+  lassign [microns $driver] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [microns $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $::env(CTS_TRUNK_REACH)} {
+      lappend far [list $iterm $x $y 1]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  lassign [centroid $far] x y
+  set x [expr {($x + $driver_x) / 2}]
+  set y [expr {($y + $driver_y) / 2}]
+  set inst [add_clock_buffer $::env(CTS_REGION_BUFFER) u_core_clock_trunk_$trunk_count [lmap item $far {lindex $item 0}] $x $y]
+  lappend trunk_nets [[$inst findITerm Y] getNet]
+  puts [format "cts: core_clk trunk repeater %s at (%.1f, %.1f) feeds %d units beyond %s um of %s" \
+    [$inst getName] $x $y [llength $far] $::env(CTS_TRUNK_REACH) [[$driver getInst] getName]]
+  incr trunk_count
+}
 puts "cts: core_clk tree has $leaf_count leaf buffers"
+
+# Named clock pins move to other tree cells (CTS_CLOCK_MOVES, whose reasons
+# flow/backend.mk gives).
+move_clock_pins $::env(CTS_CLOCK_MOVES) 0
 
 # The trunk and the region nets get double spacing at the default width. At
 # double width the router left 150 to 250 rect-only and short markers on M4 and

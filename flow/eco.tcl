@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/modes.tcl
+source $::env(FLOW_DIR)/clock_moves.tcl
 
 # The stage runs as a chain of sessions, since a session reads one mode only.
 # ECO_STEP names the session: clock (clock pins moved to other tree drivers, and
@@ -69,115 +70,82 @@ proc neighbours {cells} {
   return [dict values $found]
 }
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return "NULL"
-}
-
-# CLOCK PIN MOVES
-# ECO_CLOCK_MOVES holds triples: a clock pin, the tree cell that drives it now,
-# and the tree cell that is to drive it. A pin that is not on the first cell's
-# output net stops the stage, so the moves apply only to the database they were
-# read from. Returns the nets that the moves changed.
-proc move_clock_pins {moves} {
-  if {[llength $moves] % 3 != 0} {
-    error "eco: ECO_CLOCK_MOVES needs triples of pin, present driver and new driver"
-  }
-  set block [ord::get_db_block]
-  set changed [dict create]
-  foreach {pin_name from_name to_name} $moves {
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin] != 1} {
-      error "eco: clock pin $pin_name not found"
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set from_net [output_net [$block findInst $from_name]]
-    set to_inst [$block findInst $to_name]
-    if {$to_inst eq "NULL"} {
-      error "eco: tree cell $to_name not found"
-    }
-    set to_net [output_net $to_inst]
-    if {$from_net eq "NULL" || [$iterm getNet] ne $from_net} {
-      error "eco: $pin_name is not driven by $from_name"
-    }
-    set before [get_property $pin arrival_max_rise]
-    $iterm disconnect
-    $iterm connect $to_net
-    dict set changed [$from_net getName] $from_net
-    dict set changed [$to_net getName] $to_net
-    puts [format "eco: %s moved from %s to %s (late arrival %.1f ps before)" $pin_name $from_name $to_name $before]
-  }
-  return [dict values $changed]
-}
-
 switch $step {
   clock {
     foreach corner {slow fast} {
       read_spef -corner $corner $build_dir/5_2_route.spef
     }
     write_clock_report $build_dir/5_eco_before_clock.rpt
-    global_route -start_incremental
-    set nets [move_clock_pins $::env(ECO_CLOCK_MOVES)]
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {[llength $::env(ECO_CLOCK_MOVES)] == 0} {
+      puts "eco: no clock pin moves, the routed database goes on as it is"
+    } else {
+      global_route -start_incremental
+      set nets [move_clock_pins $::env(ECO_CLOCK_MOVES)]
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
+      puts "eco: [llength $nets] clock nets unrouted"
+      global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
     }
-    puts "eco: [llength $nets] clock nets unrouted"
-    global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
     write_db $build_dir/5_3_eco_clock.odb
   }
 
   route {
     global_connect
 
-    # DETAILED ROUTE
-    # The router can stop with DRT-1231 on a pin of a net that no edit touched,
-    # as on u_gram_engine.hold_real[133]/D in a trial on run 006's database. The
-    # nets on that pin's cell and its neighbours then lose their wires, and the
-    # stage starts the router again in a new session.
-    set drc_report $build_dir/5_eco_drc.rpt
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {$failed} {
-      set cells {}
-      foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $output] {
-        lappend cells [$block findInst [file dirname $pin]]
-      }
-      if {[llength $cells] == 0 || "NULL" in $cells} {
-        error $message
-      }
-      set nets [dict create]
-      foreach inst [concat $cells [neighbours $cells]] {
-        foreach iterm [$inst getITerms] {
-          if {[signal_net [$iterm getNet]]} {
-            dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    # Without clock pin moves no net has changed since the route stage, whose
+    # detailed route is kept: the router would sweep the whole die again (about
+    # an hour on 6 threads for run 007) to find nothing to do.
+    if {[llength $::env(ECO_CLOCK_MOVES)] == 0} {
+      puts "eco: no clock pin moves, detailed routing left out"
+    } else {
+
+      # DETAILED ROUTE
+      # The router can stop with DRT-1231 on a pin of a net that no edit touched,
+      # as on u_gram_engine.hold_real[133]/D in a trial on run 006's database. The
+      # nets on that pin's cell and its neighbours then lose their wires, and the
+      # stage starts the router again in a new session.
+      set drc_report $build_dir/5_eco_drc.rpt
+      utl::teeStringBegin
+      set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1} message]
+      set output [utl::teeStringEnd]
+      if {$failed} {
+        set cells {}
+        foreach {match pin} [regexp -all -inline -line {Pin (\S+) does not have access point} $output] {
+          lappend cells [$block findInst [file dirname $pin]]
+        }
+        if {[llength $cells] == 0 || "NULL" in $cells} {
+          error $message
+        }
+        set nets [dict create]
+        foreach inst [concat $cells [neighbours $cells]] {
+          foreach iterm [$inst getITerms] {
+            if {[signal_net [$iterm getNet]]} {
+              dict set nets [[$iterm getNet] getName] [$iterm getNet]
+            }
           }
         }
-      }
-      foreach net [dict values $nets] {
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
+        foreach net [dict values $nets] {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
         }
+        write_db $build_dir/5_3_eco_retry.odb
+        error "eco: DRT-1231 on [llength $cells] pins in attempt $attempt, [dict size $nets] nets unrouted for the next"
       }
-      write_db $build_dir/5_3_eco_retry.odb
-      error "eco: DRT-1231 on [llength $cells] pins in attempt $attempt, [dict size $nets] nets unrouted for the next"
-    }
-    set markers [drt::detailed_route_num_drvs]
-    for {set round 1} {$markers > 0 && $round <= $::env(ROUTE_DRC_ROUNDS)} {incr round} {
-      puts "eco: $markers markers, DRC round $round"
-      detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
       set markers [drt::detailed_route_num_drvs]
-    }
-    puts "eco: $markers markers after detailed routing"
-    if {$markers > 0} {
-      write_db $build_dir/5_3_eco_drc.odb
-      error "eco: $markers DRC markers left, see $drc_report"
+      for {set round 1} {$markers > 0 && $round <= $::env(ROUTE_DRC_ROUNDS)} {incr round} {
+        puts "eco: $markers markers, DRC round $round"
+        detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_END_ITERATION) -verbose 1
+        set markers [drt::detailed_route_num_drvs]
+      }
+      puts "eco: $markers markers after detailed routing"
+      if {$markers > 0} {
+        write_db $build_dir/5_3_eco_drc.odb
+        error "eco: $markers DRC markers left, see $drc_report"
+      }
     }
     check_antennas -report_file $build_dir/5_eco_antennas.rpt
     write_db $build_dir/5_3_eco_routed.odb
