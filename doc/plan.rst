@@ -598,17 +598,28 @@ the south edge at x = 121.5 um, below the centroid of its 6,500 register and
 pin by script.
 
 The core_clk tree is laid out by script rather than by the tree builder. The
-root buffer drives three trunk repeaters, each halfway to its group of sinks.
-They drive eleven region drivers (SLVT BUFx24) and six large clock gates
+root buffer drives four trunk repeaters (the groups of region drivers are
+halved until each holds at most a third of them), each halfway to its group.
+A unit more than 70 um from its trunk repeater is fed through a second
+repeater halfway to such units: on run 006's tree, units 121 um and 75 um
+from their repeater had 84.3 and 75.9 ps of slew at SS once routed. The
+trunk drives eleven region drivers (SLVT BUFx24) and nine large clock gates
 (ICGx5), each placed at the centroid of about an eighth of the sinks. Below
 these, branch buffers (BUFx16f) serve at most six leaf buffers, and a small
-clock gate takes a branch buffer's place at the centroid of its leaves. Leaf
-buffers serve at most 30 flops within 45 um, and each SRAM has a leaf of its
-own (DR11). Every sink, gated or not, is four stages below the root buffer.
-Small delay buffers hold the groups within 10 ps of each other at the slow
-corner. The trunk and region nets carry a rule of double spacing at the
-default width. At double width, detailed routing left rect-only markers on M4
-and M5 that it did not clear (run 005, first detailed route).
+clock gate takes a branch buffer's place at the centroid of its leaves; a
+gate over three to four leaves is an ICGx5, and over five or six an ICGx8DC,
+since an ICGx5 over five leaves gave 84.2 ps routed. Leaf buffers serve at
+most 30 flops within 45 um, and each SRAM has a leaf of its own (DR11).
+Every sink, gated or not, is four stages below the root buffer, and five
+behind a second trunk repeater. Small delay buffers hold the groups within
+10 ps of each other at the slow corner. Five clock pins are then moved by
+name (``CTS_CLOCK_MOVES`` in ``flow/backend.mk``): two leaves whose branch
+buffer stood across the SRAM ``u_obs_ram2``, whose obstruction took their
+feed round its south end, and three solver flops that one of them reached
+across it (runs/007). The trunk and region nets carry a rule of double
+spacing at the default width. At double width, detailed routing left
+rect-only markers on M4 and M5 that it did not clear (run 005, first
+detailed route).
 The smp_clk, hclk and scan_clk trees are built by the tree builder with SLVT
 BUFx12f and BUFx16f and leaf clusters of 30 flops within 45 um.
 

@@ -11,14 +11,14 @@ SRAM macros, with an L-shaped outline around the actuator's notch.
 ![routed layout](doc/images/oeq_layout.png)
 
 **Status: SIGNOFF PASS on run 007; not signed off by the project's own
-target check (one miss, below); release 1.0 is not declared, since a
-clean-checkout `make signoff` has not been run.** The RTL is frozen
-(doc/plan.rst, RTL freeze), and the outline is the one declared at freeze. The layout of record is run 007
-(runs/007): run 006's routed database with the eco stage on it, which moves
-five clock pins to nearer tree drivers, routes their nets again and repairs
-setup by ten Vt swaps (commits f440122 and 76fd5a6 for the eco, 76fd5a6 for
-the finish, hand-off views and sign-off; e9c9d99 for the tree and route).
-Sign-off on run 007 reads:
+target check (one miss, below); release 1.0 is not declared, since no
+clean-checkout `make signoff` has finished.** The RTL is frozen
+(doc/plan.rst, RTL freeze), and the outline is the one declared at freeze.
+The layout of record is run 007 (runs/007): run 006's routed database with
+the eco stage on it, which moves five clock pins to nearer tree drivers,
+routes their nets again and repairs setup by ten Vt swaps (commits f440122
+and 76fd5a6 for the eco, 76fd5a6 for the finish, hand-off views and
+sign-off; e9c9d99 for the tree and route). Sign-off on run 007 reads:
 
 ```
 SIGNOFF PASS oeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -29,21 +29,32 @@ slew at TT 59.1 ps, 0 router markers, drc and lvs pass; runs/signoff.csv).
 The run before it failed only on a pending row whose item now passed, which
 was then removed (runs/007).
 
-The project's target check misses one item: clock-path slew, 84.4 ps at
-u_core_clock_region_4/A at SS against the SDC's 75 ps, on 4 of 9,356
-clock-tree pins (2 at FF), two on a long trunk net and two on the net of one
-solver clock gate. It stays in `signoff/pending` with its cause; fixing it
-needs repeaters or a cloned gate and another detailed route of about two
-hours. Insertion (322.5 ps against 350), skew (36.4 ps at SS, 26.5 at FF),
-sink slew at TT (59.1 ps against 60) and the SLVT share pass. The project's
+The project's target check misses one item on run 007: clock-path slew,
+84.4 ps at u_core_clock_region_4/A at SS against the SDC's 75 ps, on 4 of
+9,356 clock-tree pins (2 at FF), two on a long trunk net and two on the net
+of one solver clock gate. It stays in `signoff/pending` with its cause.
+Insertion (322.5 ps against 350), skew (36.4 ps at SS, 26.5 at FF), sink
+slew at TT (59.1 ps against 60) and the SLVT share pass. The project's
 netlist checks (controller with and without SDF, X, scan shift), the
 abstract check and every demonstration pass or reject as they must on run
 007. The parts of `make signoff` ran as separate make targets side by side
-on run 007's build folder (runs/007). `make signoff` at the head of main
-runs every stage from a clean checkout, which takes several hours (detailed
-routing took 2.4 hours in the route stage and 2.3 in the eco) and has not
-been run. The eco's clock pin moves name run 006's tree cells; the stage
-checks each pin's present driver and stops if a rebuild's tree differs.
+on run 007's build folder (runs/007).
+
+**The head of main no longer rebuilds run 007.** Since commit 016a810 the
+tree stage makes run 007's five clock pin moves itself, adds a second trunk
+repeater for tree units more than 70 um from theirs and uses an ICGx8DC for
+clock gates over more than four leaves, so that the block is routed once
+and the eco keeps the route stage's detailed route; the back end runs on 14
+threads. Run 008 (runs/008) is `make -j4 signoff` from a clean clone at
+016a810. It reproduced run 006's synthesis and placement byte for byte and
+found every named pin on its present driver. At global route, run 007's
+clock-path slew pins read under 65 ps where run 006 read up to 120.5 ps,
+but eleven delay buffers on one region driver's net read up to 99.4 ps,
+and setup at SS fell to +5.7 ps. Its detailed route (about 100 minutes on
+14 threads) left one M5 spacing marker at the notch's lower edge after 64
+iterations, and the run was in its first DRC round, with no routed figure,
+when this was written. Run 007's figures below come from the flow at
+76fd5a6.
 
 What changed since runs/004, with the run that showed it:
 
@@ -129,7 +140,7 @@ scratch disk.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, and the flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make eco` | the tree, route and eco stages: clock pin moves on the routed database, their detailed route, and Vt swaps in each mode (the finish starts from it) |
+| `make eco` | the tree, route and eco stages: clock pin moves on the routed database and their detailed route (none at present; the tree stage makes its own), extraction, and Vt swaps in each mode (the finish starts from it) |
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks, the target check and the abstract check, each with its failing-input demonstration |
 | `make power-report` | power of the final layout at TT and SS by clock domain and for the macros, with the workload's activity |
 | `make layout-picture` | the picture above, from the final layout |
