@@ -128,16 +128,19 @@ from the 11th to the 64th moved it. The stage then starts the router again
 State of the run
 ----------------
 
-At the time of this record, the route stage was in its first DRC round: the
-router's 0th iteration, started again over the whole die, ended with two
-markers after about 12 minutes, and the 1st iteration was running. The
-extracted timing, the eco's Vt swaps, the finish, the hand-off views and the
-sign-off parts of this ``make signoff`` had not run, so the run gives no
-routed figure yet: clock-path slew, insertion, skew, setup and hold of the
-new tree are known only at the tree stage and at global route (above).
-Run 007 stays the layout of record.
+The first DRC round ran the router again over the whole die: its 0th
+iteration ended with two markers after about 12 minutes, and its 64
+iterations (about 60 minutes) ended with the same one marker, at the same
+place and between the same shapes. The stage then began the second round,
+which would have taken about as long again, and the extracted timing, the
+eco's Vt swaps, the finish, the hand-off views and the sign-off parts would
+have needed about 75 minutes more; that did not fit in the session, so the
+run was stopped there (about 4 hours 10 minutes after it began). It gives no
+routed figure: clock-path slew, insertion, skew, setup and hold of the new
+tree are known only at the tree stage and at global route (above). Run 007
+stays the layout of record.
 
-What the run has shown so far:
+What the run showed:
 
 * The clean rebuild reproduces run 006's synthesis and placement exactly,
   and the five named clock pin moves found their present drivers on the
@@ -151,16 +154,17 @@ What the run has shown so far:
   driver whose units are all early then drives eleven small buffers spread
   over its region. Grouping such delay buffers under one would remove the
   fan-out, and is not in this run.
-* Setup at global route fell from +28.4 to +5.7 ps (func), since the second
-  trunk level makes the latest groups about 10 ps later; the eco's Vt step
-  is there to take the routed misses, as in run 007.
+* Setup at global route fell from +28.4 to +5.7 ps (func), with the latest
+  groups about 10 ps later at the tree stage; the limiting paths were not
+  read. The eco's Vt step is there to take routed misses, as in run 007.
 * A detailed route on 14 threads takes about 100 minutes for this block,
   but a stubborn marker next to the die's inner edge costs a DRC round,
   which starts the router again over the whole die. A strip of routing
   obstruction just inside the notch's edges, or a ``detailed_route`` limited
   to the marker's region, would avoid that; neither is in this run.
 
-Run time so far (14 back-end threads, 4 for the front end): synthesis 127 s,
+Run time (14 back-end threads, 4 for the front end): synthesis 127 s,
 floorplan 33 s, grid 26 s, placement 797 s, tree 1,434 s, shift 240 s,
 global route and its repairs 1,253 + 177 + 206 + 162 s, detailed route
-5,953 s for the first 64 iterations.
+5,953 s for the first 64 iterations and about 3,600 s for the first DRC
+round.

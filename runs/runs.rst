@@ -133,12 +133,13 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 007_clock_eco.rst
    * - 008
      - 016a810 (clean clone, ``make -j4 signoff``)
-     - detailed route, in its first DRC round when recorded (one M5
-       spacing marker at the notch's edge after 64 iterations)
+     - detailed route, stopped in its second DRC round (one M5 spacing
+       marker at the notch's edge after 64 iterations and after the first
+       round)
      - +5.7 (func, global route estimates)
      - 0
      - +22.1 (FF, func, global route estimates)
      - 0 gcells
-     - 1 router marker after 64 iterations
+     - 1 router marker after 64 iterations and one DRC round
      - not recorded
      - 008_clean_rebuild.rst

@@ -52,8 +52,9 @@ clock-path slew pins read under 65 ps where run 006 read up to 120.5 ps,
 but eleven delay buffers on one region driver's net read up to 99.4 ps,
 and setup at SS fell to +5.7 ps. Its detailed route (about 100 minutes on
 14 threads) left one M5 spacing marker at the notch's lower edge after 64
-iterations, and the run was in its first DRC round, with no routed figure,
-when this was written. Run 007's figures below come from the flow at
+iterations and again after a first DRC round (about 60 minutes more), and
+the run was stopped in the second round, with no routed figure, since the
+rest would not have fitted in the session. Run 007's figures below come from the flow at
 76fd5a6.
 
 What changed since runs/004, with the run that showed it:
