@@ -73,9 +73,15 @@ ROUTE_DRC_ROUNDS       = 2
 # (place7412/A, 320 to 409 ps) and 1.2 times the net load, so repair aims under 1/1.28 and 1/1.2 of the limits.
 ROUTE_SLEW_MARGIN      = 25
 ROUTE_CAP_MARGIN       = 20
+# The part inside the die of the gcells that cross the notch's edges is obstructed
+# on the upper signal layers (flow/notch_edges.tcl gives the reason), away from
+# the edges' ports. The gcell size is the global router's, checked after it runs.
+ROUTE_NOTCH_LAYERS        = M4 M5 M6 M7
+ROUTE_NOTCH_PIN_CLEARANCE = 2
+ROUTE_GCELL_SIZE          = 0.57
 route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION ROUTE_DRC_ROUNDS \
                  ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS \
-                 SETUP_SLACK_MARGIN CTS_WIRE_LAYER
+                 SETUP_SLACK_MARGIN CTS_WIRE_LAYER ROUTE_NOTCH_LAYERS ROUTE_NOTCH_PIN_CLEARANCE ROUTE_GCELL_SIZE
 
 # CLOCK PIN MOVES
 # Clock pins moved to other tree cells once the core_clk tree is laid out, as
@@ -171,7 +177,7 @@ shift: cts
 # route. Every mode is timed again after the last repair, at global route and
 # once extracted.
 ROUTE_STAGE   = STAGE_SETTINGS="$(call settings,route)" $(STAGE)
-ROUTE_SCRIPTS = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
+ROUTE_SCRIPTS = $(FLOW_DIR)/route.tcl $(FLOW_DIR)/notch_edges.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
 route: shift
 	@ROUTE_STEP=global $(ROUTE_STAGE) route_global $(BUILD_DIR)/5_2_global.odb $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_1_shift.odb \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl

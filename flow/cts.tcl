@@ -490,7 +490,11 @@ estimate_parasitics -placement
 # CORE_CLK BALANCE
 # Each region driver, then each branch buffer and clock gate, whose sinks arrive
 # on average more than CTS_BALANCE_MARGIN ps before the latest such group at the
-# slow corner gets a delay buffer in front of it, up to three in a row.
+# slow corner gets a delay buffer in front of it, up to three in a row. A delay
+# buffer stands halfway between the driver of its input's net and that input, so
+# that it also halves the wire that the driver sees. In run 008, where each stood
+# at its input, the eleven delay buffers on one region net spread over 73 x 63 um
+# with 40 fF of wire, and read up to 99.4 ps of slew at global route.
 proc sinks_below {input} {
   set inst [$input getInst]
   set pins {}
@@ -533,7 +537,10 @@ foreach inputs [list $region_units $branch_units] {
     set padded 0
     foreach input $inputs mean $means {
       if {$mean < $target - $::env(CTS_BALANCE_MARGIN)} {
-        add_clock_buffer $::env(CTS_PAD_BUFFER) u_core_clock_pad_$pad_count [list $input] {*}[microns $input]
+        lassign [microns $input] x y
+        lassign [microns [[$input getNet] getFirstOutput]] driver_x driver_y
+        add_clock_buffer $::env(CTS_PAD_BUFFER) u_core_clock_pad_$pad_count [list $input] \
+          [expr {($x + $driver_x) / 2}] [expr {($y + $driver_y) / 2}]
         incr pad_count
         incr padded
       }

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/chains.tcl
+source $::env(FLOW_DIR)/notch_edges.tcl
 
 # The stage runs as a chain of sessions, since a session reads one mode only.
 # ROUTE_STEP names the session: global (global route and repair in func mode),
@@ -76,8 +77,10 @@ switch $step {
     # GLOBAL ROUTE
     set congestion_report $build_dir/5_route_congestion.rpt
     file delete $congestion_report
+    reserve_notch_edges
     pin_access
     global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+    check_notch_gcells
     check_overflow $congestion_report
 
     # REPAIR ON GLOBAL-ROUTE PARASITICS
