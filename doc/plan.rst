@@ -527,6 +527,18 @@ observation RAMs stands in the east arm.
 Signals route on M1 to M7. M8 and M9 carry power only, and the block's supply
 pins are on M9.
 
+The global router's gcells (0.57 um from the origin) do not fall on the notch's
+edges, so a row of gcells along the lower edge and a column along the west
+edge lie partly in the notch. In run 008 the global router ran an M6 guide
+along that row, and the detailed router left one M5 spacing marker against the
+notch's edge that 64 iterations and a full DRC round did not clear. The route
+stage therefore obstructs the in-die part of those gcells on M4 to M7 (0.3 um
+along the lower edge, 0.462 um along the west edge), away from the edges'
+ports with 2 um to spare, and checks after global routing that the router's
+gcell grid is the one the strips assume. On run 008's tree, the guides on M4
+to M7 in those gcells fell from 37 to 7, all at ports or at cells' pins. M2
+and M3 stay free there, for the cells under the strips.
+
 Power grid
 ----------
 
@@ -611,8 +623,11 @@ gate over three to four leaves is an ICGx5, and over five or six an ICGx8DC,
 since an ICGx5 over five leaves gave 84.2 ps routed. Leaf buffers serve at
 most 30 flops within 45 um, and each SRAM has a leaf of its own (DR11).
 Every sink, gated or not, is four stages below the root buffer, and five
-behind a second trunk repeater. Small delay buffers hold the groups within
-10 ps of each other at the slow corner. Five clock pins are then moved by
+behind a second trunk repeater. Small delay buffers (BUFx4f) hold the groups
+within 10 ps of each other at the slow corner; each stands halfway between the
+driver of its input's net and that input, since in run 008, where they stood
+at their inputs, eleven of them on one region net spread over 73 x 63 um and
+read up to 99.4 ps of slew at global route. Five clock pins are then moved by
 name (``CTS_CLOCK_MOVES`` in ``flow/backend.mk``): two leaves whose branch
 buffer stood across the SRAM ``u_obs_ram2``, whose obstruction took their
 feed round its south end, and three solver flops that one of them reached
@@ -624,8 +639,15 @@ The smp_clk, hclk and scan_clk trees are built by the tree builder with SLVT
 BUFx12f and BUFx16f and leaf clusters of 30 flops within 45 um.
 
 The trees are built to a clock-path slew of 75 ps at the slow corner, which
-the SDC sets, so that the repairs after the tree hold to it too. That limit
-keeps the register clock pins under 60 ps at the typical corner.
+the SDC sets. That limit keeps the register clock pins under 60 ps at the
+typical corner. OpenSTA in this OpenROAD does not apply the SDC's
+``-clock_path`` limit in its slew checks: on run 008's global route,
+``u_core_clock_pad_131/A``, a clock-network pin at 99.4 ps, gave no violation
+in ``report_check_types -max_slew`` and a count of 0, and the only limit
+reported was the library's 320 ps (runs/009). The repairs after the tree
+therefore do not hold the tree to 75 ps; the tree's layout does, and the
+project's target check (``make check-targets``) reads every clock-tree pin
+against the SDC's limit at each corner.
 
 Insertion is measured from the clock pin through the controller to every
 register and macro clock pin, at the slow corner, and must not exceed 350 ps

@@ -1,0 +1,128 @@
+Run 009: clean rebuild with the delay buffers moved and the notch edges kept clear
+==================================================================================
+
+Run 009 is one ``make -j4 signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of main at commit c2dd1e8, with an empty build folder under
+``/var/cache``: synthesis to GDS, the hand-off views, the sign-off command
+and the project's checks. It carries two fixes for what run 008 (runs/008)
+left: the delay buffers on one region net and the marker at the notch's
+edge.
+
+Diagnosis and changes
+---------------------
+
+Delay buffers. A session on run 008's global-route database (func, global
+route estimates, SS) read ``u_core_clock_region_10_net``: a BUFx24 at
+(225.3, 62.8) um with 36.8 ps at its output, eleven BUFx4f loads (8.3 fF)
+spread from (168.7, 93.8) to (241.9, 31.5) um, and 39.9 fF of wire, mostly
+on M4. The slew at the loads ran from 55.9 ps near the driver to 99.4 ps at
+the far ones, so the wire, not the load of the pins, made it. Each delay
+buffer stood at the input that it delays, so the region driver's net
+reached every branch unit as before. Commit c2dd1e8 places each delay
+buffer halfway between the driver of its input's net and that input; it
+then halves the wire that the driver sees, and drives the other half itself
+to one input.
+
+Notch edge. A session on run 008's global-route database read the guides of
+``u_band_extractor.obs_rdata3[111]``: an M6 guide from x = 127.7 to 196.1
+um in the gcell row from y = 96.90 to 97.47 um, which crosses the notch's
+lower edge at y = 97.20 um, and an M5 guide down from it at x = 195.5 um.
+The gcells are 0.57 um from the origin (checked in the database), so the
+row and the column of gcells along the notch's two edges lie partly in the
+notch, and the global router counted the in-die part as routing room. The
+marker (an M5 wire end 69 nm below the edge) lay in that row. Three ways of
+keeping the global router out of those gcells were tried in sessions on run
+008's tree database (``5_1_shift.odb``), each a global route of about three
+minutes, counting the guides on M4 to M7 in the edge gcells away from the
+ports:
+
+==========================================================  ==========================
+global route                                                guides in the edge gcells
+==========================================================  ==========================
+as run 008                                                  37
+region adjustment 1.0 on M4 to M7, strips 0.1, 0.3, 0.6 um  37 (no change)
+region adjustment 1.0 on the whole edge gcells              37 (no change)
+grid origin moved onto the notch (-0.108, -0.270) um        0 in the notch, but the
+                                                            database keeps its grid at
+                                                            the origin, which the
+                                                            detailed router reads
+obstruction on M4 to M7 of the in-die part of the gcells    7, all at ports or cells
+==========================================================  ==========================
+
+Commit c2dd1e8 takes the last: the route stage obstructs M4 to M7 in the
+in-die part of the edge gcells (0.300 um along the lower edge east of x =
+177.08 um, 0.462 um along the west edge north of y = 112.14 um), 2 um clear
+of the edges' ports, and checks after global routing that the router's
+gcell grid starts at the origin with a pitch of 0.57 um
+(``ROUTE_GCELL_SIZE``). That check was seen to fail on a bad input: with
+``ROUTE_GCELL_SIZE`` = 0.56 the session stopped with "the gcell grid in X
+starts at 0 with a pitch of 570 dbu, not at 0 with 560". M2 and M3 stay
+free under the strips, so the cells of the rows beside the edges keep their
+pin access.
+
+Both changes were tried first on a scratch build from run 008's placement
+(``make shift`` and the route stage's global-route steps, stopped before
+detailed routing). The clean run then reproduced that scratch build's
+``5_1_shift.odb`` byte for byte, so the figures below for the tree stage and
+global route hold for both.
+
+Synthesis and placement
+-----------------------
+
+Synthesis (125 s), floorplan (22 s), grid (20 s) and placement (867 s) gave
+``1_synth.v``, ``scan_chains.txt`` and ``4_place.odb`` equal byte for byte to
+run 008's (and so to run 006's).
+
+Tree stage
+----------
+
+The tree stage (1,261 s) at the slow corner, from each clock port (ps)::
+
+                          run 008                 run 009
+   core_clk  all     330.1 / 307.4 / 343.7   323.9 / 303.7 / 341.2   (mean / min / max)
+   core_clk  skew           36.3                    37.5
+   smp_clk, hclk     unchanged (227.0 / 243.4, 209.2 / 238.6)
+   worst register clock-pin slew   72.9            72.9
+
+Balance rounds at the branch level put in 91, 92 and 60 delay buffers (run
+008: 96, 77, 62). Setup at SS +30.4 ps and hold at FF +18.8 ps after the
+stage's repair (run 008: +30.2 / +15.3), with 12,515 hold buffers and 1,521
+more in the shift stage (run 008: 12,818 and 1,609).
+
+Global route
+------------
+
+0 overflowing gcells and 592,991 um of wire (run 008: 586,417). After the
+repairs in each mode, at global-route estimates (ps)::
+
+                            run 008    run 009
+   setup SS, func           +5.7       +14.2
+   setup SS, capture        +6.0       +30.1
+   hold FF, func            +22.1      +22.7
+
+A session on the global-route database (func, global-route estimates, SS)
+listed the core_clk tree's inputs with the most slew::
+
+   u_core_clock_leaf_284/A     67.8 ps   (run 008: 64.3; on the ICGx8DC u_solver._3409_)
+   u_core_clock_trunk_1/A      62.9      (root net, as before)
+   u_core_clock_leaf_287/A     57.5
+   every other tree input      56.1 or less; no delay buffer among the first twenty
+
+Two controller inputs that carry no clock arrival
+(``u_core_clock_controller.u_mux.u_select_inverter/A`` 116.0 ps and
+``u_core_clock_controller._7_/A`` 94.0 ps, the test-mode select) head the
+list as in run 008.
+
+The flow's slew count and the clock-path limit
+----------------------------------------------
+
+The route stage's reports counted no slew miss on run 007 while the
+project's target check found four clock-tree pins over the SDC's 75 ps. A
+session on run 008's global-route database (func, global-route estimates)
+shows why: ``u_core_clock_pad_131/A`` reads 99.4 ps and is in the clock
+network (``sta::is_clock`` 1), yet ``sta::max_slew_violation_count`` is 0,
+``report_check_types -max_slew -violators`` lists nothing, and the verbose
+report's worst pin is checked against the library's 320 ps. OpenSTA in this
+OpenROAD does not apply ``set_max_transition -clock_path`` in these checks,
+so the repairs after the tree do not hold the tree to it either. The target
+check reads the slew of every clock-tree pin itself and stays the measure.
