@@ -68,20 +68,24 @@ shift_SETTINGS = BACKEND_THREADS HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SETUP
 ROUTE_LAYER_ADJUSTMENT = M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15
 ROUTE_OVERFLOW_LIMIT   = 200
 ROUTE_END_ITERATION    = 64
-ROUTE_DRC_ROUNDS       = 2
+# A DRC round starts the router again over the whole die (about an hour on 14
+# threads) and moved no stubborn marker in runs 008 and 009, so markers left
+# after the iterations go to sign-off as they are.
+ROUTE_DRC_ROUNDS       = 0
 # Run 004's pins over the slew limit had up to 1.28 times their global-route slew once extracted
 # (place7412/A, 320 to 409 ps) and 1.2 times the net load, so repair aims under 1/1.28 and 1/1.2 of the limits.
 ROUTE_SLEW_MARGIN      = 25
 ROUTE_CAP_MARGIN       = 20
 # The part inside the die of the gcells that cross the notch's edges is obstructed
-# on the upper signal layers (flow/notch_edges.tcl gives the reason), away from
-# the edges' ports. The gcell size is the global router's, checked after it runs.
+# on the upper signal layers (flow/notch_edges.tcl gives the reason), with a
+# window at each of the edges' ports. The gcell size is the global router's,
+# checked after it runs.
 ROUTE_NOTCH_LAYERS        = M4 M5 M6 M7
-ROUTE_NOTCH_PIN_CLEARANCE = 2
+ROUTE_NOTCH_PIN_WINDOW    = 0.05
 ROUTE_GCELL_SIZE          = 0.57
 route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION ROUTE_DRC_ROUNDS \
                  ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS \
-                 SETUP_SLACK_MARGIN CTS_WIRE_LAYER ROUTE_NOTCH_LAYERS ROUTE_NOTCH_PIN_CLEARANCE ROUTE_GCELL_SIZE
+                 SETUP_SLACK_MARGIN CTS_WIRE_LAYER ROUTE_NOTCH_LAYERS ROUTE_NOTCH_PIN_WINDOW ROUTE_GCELL_SIZE
 
 # CLOCK PIN MOVES
 # Clock pins moved to other tree cells once the core_clk tree is laid out, as

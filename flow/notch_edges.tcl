@@ -6,12 +6,15 @@
 # the gcell row across that edge, after 64 iterations and a full DRC round. The
 # part of those gcells that lies inside the die is therefore obstructed on
 # ROUTE_NOTCH_LAYERS, so that the global router sees no capacity there and the
-# edge of what the routers may use falls on a gcell boundary. The strips leave
-# out the port rows on the edges, with ROUTE_NOTCH_PIN_CLEARANCE um on each side,
-# since the ports must stay reachable. M2 and M3 stay free, so that the cells
-# under the strips keep their pin access. The global router's region adjustment
-# (set_global_routing_region_adjustment) was tried first, on strips 0.1 to 0.6 um
-# deep and on whole gcells, and left the guides of run 008 unchanged.
+# edge of what the routers may use falls on a gcell boundary. Each port on the
+# edges keeps a window through the strips on every layer, ROUTE_NOTCH_PIN_WINDOW
+# um wider than the port on each side, so that the router can reach it; in run
+# 009, whose strips left out the port rows altogether, the marker came back
+# between two ports of the lower edge, under an M6 guide along the same row. M2
+# and M3 stay free, so that the cells under the strips keep their pin access.
+# The global router's region adjustment (set_global_routing_region_adjustment)
+# was tried first, on strips 0.1 to 0.6 um deep and on whole gcells, and left
+# the guides of run 008 unchanged.
 
 proc notch_box {block} {
   set die [$block getDieArea]
@@ -25,28 +28,41 @@ proc notch_box {block} {
   error "notch_edges: no M4 obstruction at the die's north-east corner"
 }
 
-# The span [low, high] in dbu, along the edge, of the ports whose shapes touch
-# the notch's lower edge (axis y) or its west edge (axis x).
-proc notch_port_span {block axis edge} {
-  set low Inf
-  set high -Inf
+# The shapes of the ports on the notch's lower edge (axis y) or its west edge
+# (axis x), as {xMin yMin xMax yMax} in dbu.
+proc notch_port_boxes {block axis edge} {
+  set boxes {}
   foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
-        if {$axis eq "y" && [$box yMax] == $edge} {
-          set low [expr {min($low, [$box xMin])}]
-          set high [expr {max($high, [$box xMax])}]
-        } elseif {$axis eq "x" && [$box xMax] == $edge} {
-          set low [expr {min($low, [$box yMin])}]
-          set high [expr {max($high, [$box yMax])}]
+        if {($axis eq "y" && [$box yMax] == $edge) || ($axis eq "x" && [$box xMax] == $edge)} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
   }
-  if {$low == Inf} {
+  if {[llength $boxes] == 0} {
     error "notch_edges: no ports on the notch edge at $axis = $edge"
   }
-  return [list $low $high]
+  return $boxes
+}
+
+# The parts of [low, high] that lie outside every window, for windows given as
+# {from to} pairs.
+proc subtract_windows {low high windows} {
+  set parts {}
+  set from $low
+  foreach window [lsort -integer -index 0 $windows] {
+    lassign $window window_low window_high
+    if {$window_low > $from} {
+      lappend parts [list $from [expr {min($window_low, $high)}]]
+    }
+    set from [expr {max($from, $window_high)}]
+  }
+  if {$from < $high} {
+    lappend parts [list $from $high]
+  }
+  return $parts
 }
 
 # The gcell grid starts at the die's origin with a pitch of ROUTE_GCELL_SIZE um;
@@ -60,30 +76,45 @@ proc reserve_notch_edges {} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   lassign [notch_box $block] notch_x notch_y die_x die_y
-  set clearance [ord::microns_to_dbu $::env(ROUTE_NOTCH_PIN_CLEARANCE)]
-  lassign [notch_port_span $block y $notch_y] south_low south_high
-  lassign [notch_port_span $block x $notch_x] west_low west_high
+  set clearance [ord::microns_to_dbu $::env(ROUTE_NOTCH_PIN_WINDOW)]
   set strip_y [gcell_floor $notch_y]
   set strip_x [gcell_floor $notch_x]
   if {$strip_y == $notch_y || $strip_x == $notch_x} {
     error "notch_edges: a notch edge lies on a gcell boundary; the strips are not needed"
   }
 
-  # The lower edge east of its ports, and the west edge north of its ports.
-  set strips [list \
-    [list [expr {$south_high + $clearance}] $strip_y $die_x $notch_y] \
-    [list $strip_x [expr {$west_high + $clearance}] $notch_x $die_y]]
+  # Along the lower edge the strip runs in x from the notch's corner to the die's
+  # east edge, and along the west edge in y from the corner to the die's north
+  # edge, with a window at each port on every layer.
+  set south_windows [lmap box [notch_port_boxes $block y $notch_y] {
+    list [expr {[lindex $box 0] - $clearance}] [expr {[lindex $box 2] + $clearance}]
+  }]
+  set west_windows [lmap box [notch_port_boxes $block x $notch_x] {
+    list [expr {[lindex $box 1] - $clearance}] [expr {[lindex $box 3] + $clearance}]
+  }]
+  set strips {}
+  foreach part [subtract_windows $notch_x $die_x $south_windows] {
+    lappend strips [list [lindex $part 0] $strip_y [lindex $part 1] $notch_y]
+  }
+  foreach part [subtract_windows $notch_y $die_y $west_windows] {
+    lappend strips [list $strip_x [lindex $part 0] $notch_x [lindex $part 1]]
+  }
+  set layers {}
+  foreach name $::env(ROUTE_NOTCH_LAYERS) {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "notch_edges: no layer $name"
+    }
+    lappend layers $layer
+  }
   foreach strip $strips {
-    foreach name $::env(ROUTE_NOTCH_LAYERS) {
-      set layer [$tech findLayer $name]
-      if {$layer eq "NULL"} {
-        error "notch_edges: no layer $name"
-      }
+    foreach layer $layers {
       odb::dbObstruction_create $block $layer {*}$strip
     }
-    puts [format "route: notch edge strip (%.3f %.3f) to (%.3f %.3f) um obstructed on %s" \
-      {*}[lmap value $strip {ord::dbu_to_microns $value}] $::env(ROUTE_NOTCH_LAYERS)]
   }
+  puts [format "route: notch edges obstructed on %s in %d pieces, %.3f um deep along the lower edge and %.3f um along the west edge, with %d port windows" \
+    $::env(ROUTE_NOTCH_LAYERS) [llength $strips] [ord::dbu_to_microns [expr {$notch_y - $strip_y}]] \
+    [ord::dbu_to_microns [expr {$notch_x - $strip_x}]] [expr {[llength $south_windows] + [llength $west_windows]}]]
 }
 
 proc check_notch_gcells {} {
