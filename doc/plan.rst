@@ -529,15 +529,19 @@ pins are on M9.
 
 The global router's gcells (0.57 um from the origin) do not fall on the notch's
 edges, so a row of gcells along the lower edge and a column along the west
-edge lie partly in the notch. In run 008 the global router ran an M6 guide
-along that row, and the detailed router left one M5 spacing marker against the
-notch's edge that 64 iterations and a full DRC round did not clear. The route
-stage therefore obstructs the in-die part of those gcells on M4 to M7 (0.3 um
-along the lower edge, 0.462 um along the west edge), away from the edges'
-ports with 2 um to spare, and checks after global routing that the router's
-gcell grid is the one the strips assume. On run 008's tree, the guides on M4
-to M7 in those gcells fell from 37 to 7, all at ports or at cells' pins. M2
-and M3 stay free there, for the cells under the strips.
+edge lie partly in the notch. In runs 008 and 009 the global router ran M6
+guides along that row, and the detailed router left one M5 spacing marker
+against the notch's edge that 64 iterations and a full DRC round did not
+clear. The route stage therefore obstructs the in-die part of those gcells on
+M4 to M7 (0.300 um along the lower edge, 0.462 um along the west edge) over
+both edges' whole length, with a window through every layer at each port,
+0.05 um wider than the port on each side, and checks after global routing
+that the router's gcell grid is the one the strips assume. On run 009's tree
+the guides on M4 to M7 in those gcells fell from 476 to 88, and those that
+run along an edge from 14 to 2. M2 and M3 stay free there, for the cells
+under the strips. Markers left after the detailed router's 64 iterations go
+to sign-off as they are: a DRC round starts the router again over the whole
+die, about an hour, and moved no such marker.
 
 Power grid
 ----------

@@ -92,13 +92,16 @@ more in the shift stage (run 008: 12,818 and 1,609).
 Global route
 ------------
 
-0 overflowing gcells and 592,991 um of wire (run 008: 586,417). After the
-repairs in each mode, at global-route estimates (ps)::
+``route_global`` (1,548 s) with 0 overflowing gcells and 592,991 um of wire
+(run 008: 586,417). At global-route estimates (ps)::
 
-                            run 008    run 009
-   setup SS, func           +5.7       +14.2
-   setup SS, capture        +6.0       +30.1
-   hold FF, func            +22.1      +22.7
+                                              run 008    run 009
+   setup SS, func, after the func repair       +5.7       +14.2
+   hold FF, func, after the func repair        +22.1      +22.7
+   setup SS, func, after the last repair       +6.0       +30.1
+   hold FF, func, after the last repair        +25.0      +25.0
+   setup SS, capture, after the last repair    +6.0       +30.1
+   slew and capacitance misses (flow's count)   0          0
 
 A session on the global-route database (func, global-route estimates, SS)
 listed the core_clk tree's inputs with the most slew::
@@ -126,3 +129,49 @@ report's worst pin is checked against the library's 320 ps. OpenSTA in this
 OpenROAD does not apply ``set_max_transition -clock_path`` in these checks,
 so the repairs after the tree do not hold the tree to it either. The target
 check reads the slew of every clock-tree pin itself and stays the measure.
+
+Detailed route
+--------------
+
+The route stage's detailed route on 14 threads ran its 64 iterations in
+80 min 44 s (run 008: 5,953 s)::
+
+   iteration    0       1      2     3    4    7   11   from 15
+   markers   17,865   2,758  2,106   69   18    4    2     1
+   minutes     15.5    17.5    6.8  3.5  0.5  2.2  0.2   seconds each, two
+                                                          "guides tiles" ones 4.8 and 15.3
+
+The one marker left is again an M5 metal spacing at the notch's lower edge,
+at (169.488, 97.131) to (169.512, 97.200) um, between a wire of
+``u_band_extractor.obs_rdata2[106]`` and the notch's obstruction, a wire end
+69 nm below the edge, between the ports coef_data[49] (x = 169.296 to
+169.320 um) and coef_data[50] (169.680 to 169.704 um). The net's guides run
+on M6 from x = 153.9 to 176.7 um in the gcell row from y = 96.90 to 97.47
+um: west of x = 177.08 um, where this run's strip began, since it left out
+the port row and 2 um on each side. The cause is the one of run 008; the
+strip did not reach far enough.
+
+The route stage then began its first DRC round (the router again over the
+whole die). After 13 of its iterations (about 20 minutes) the marker stood
+as before, and the stage was stopped, about 3 h 8 min after the run began.
+
+Second route: strips over the whole edges
+-----------------------------------------
+
+Commit f362ae6 makes the strips cover both notch edges over their whole
+length, with a window through every obstructed layer at each of the 69
+ports, 0.05 um wider than the port on each side, and sets
+``ROUTE_DRC_ROUNDS`` to 0, since rounds moved no stubborn marker in runs 008
+and 009. A global route on run 009's tree database (about three minutes, no
+pin access), against the route stage's own global route with the first
+strips, counting guides on M4 to M7 in the edge gcells::
+
+                                          first strips   whole edges with windows
+   guides in the lower edge's gcell row        195                25
+   guides in the west edge's gcell column      281                63
+   of them longer than one gcell along the edge 14                 2 (M4, 1.14 um)
+
+The clone was brought to f362ae6 with ``git pull`` and ``make -j4 signoff
+SIGNOFF_FLAGS=--record`` started again in it. Synthesis to the shift stage
+were up to date by their content hashes (no input of theirs changed), so
+the route stage started again from the same ``5_1_shift.odb``.
