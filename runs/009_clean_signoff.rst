@@ -175,3 +175,9 @@ The clone was brought to f362ae6 with ``git pull`` and ``make -j4 signoff
 SIGNOFF_FLAGS=--record`` started again in it. Synthesis to the shift stage
 were up to date by their content hashes (no input of theirs changed), so
 the route stage started again from the same ``5_1_shift.odb``.
+
+The second ``route_global`` (1,591 s) had 0 overflowing gcells and 583,385
+um of wire, and the pin access step found every port in its window. At
+global-route estimates: setup at SS +7.6 ps after the func repair and +30.0
+ps in func after the last repair, hold at FF +25.0 ps (shift 213 s, capture
+318 s, shift report 208 s).
