@@ -45,16 +45,15 @@ tree stage makes run 007's five clock pin moves itself, adds a second trunk
 repeater for tree units more than 70 um from theirs and uses an ICGx8DC for
 clock gates over more than four leaves, so that the block is routed once
 and the eco keeps the route stage's detailed route; the back end runs on 14
-threads. Run 008 (runs/008) is `make -j4 signoff` from a clean clone at
-016a810. It reproduced run 006's synthesis and placement byte for byte and
-found every named pin on its present driver. At global route, run 007's
-clock-path slew pins read under 65 ps where run 006 read up to 120.5 ps,
-but eleven delay buffers on one region driver's net read up to 99.4 ps,
-and setup at SS fell to +5.7 ps. Its detailed route (about 100 minutes on
-14 threads) left one M5 spacing marker at the notch's lower edge after 64
-iterations and again after a first DRC round (about 60 minutes more), and
-the run was stopped in the second round, with no routed figure, since the
-rest would not have fitted in the session. Run 007's figures below come from the flow at
+threads. Run 008 (runs/008), the first clean-checkout `make signoff` with
+these, was stopped in detailed routing: one M5 spacing marker at the notch's
+lower edge stood through 64 iterations and a full DRC round, and eleven
+delay buffers on one region net read up to 99.4 ps at global route. Run 009
+(runs/009) carries the fixes of both causes: the delay buffers stand halfway
+between their driver and their input (worst clock-tree input at global route
+67.8 ps), and the route stage obstructs the in-die part of the gcells that
+cross the notch's edges on M4 to M7, with a window at each port, which the
+finish takes out again. Run 007's figures below come from the flow at
 76fd5a6.
 
 What changed since runs/004, with the run that showed it:
