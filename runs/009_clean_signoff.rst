@@ -181,3 +181,58 @@ um of wire, and the pin access step found every port in its window. At
 global-route estimates: setup at SS +7.6 ps after the func repair and +30.0
 ps in func after the last repair, hold at FF +25.0 ps (shift 213 s, capture
 318 s, shift report 208 s).
+
+Second detailed route
+---------------------
+
+The second detailed route (14 threads, from about 17:55) went::
+
+   iteration    0       1      2     3    4    5 to 9   10 to 16   17   20 to 22
+   markers   17,561   3,071  2,289   233  161    157    153 to 144   177   137, 136
+
+At iteration 22 the 136 markers were metal spacing: 74 on M5, 61 on M4 and
+1 on M3. The lower edge has 37 ports on M5 and the west edge 32 on M4, so
+the markers are about two at each port: the ports' windows, 0.05 um wider
+than the port on each side, leave too little room for the router's access
+to the port against the window's walls. A check of the design rules
+(``drt::check_drc``) over the lower edge's ports (x = 165 to 172 um) on the
+global-route database, before any wire, found no marker, so the markers come
+with the access wires and vias, not with the ports and strips alone. Commit
+0cdcd2c makes the finish take the strips out before the final views, since
+they are not layout and sign-off's router check reads the final database's
+obstructions; whether the wires at the ports then pass that check was not
+reached.
+
+The optimization iterations on about 140 markers took 1 to 6 minutes each
+(iteration 22: 5 min 58 s), so the 64 iterations would have ended after
+about 20:00, and the extraction, the eco, the finish, the hand-off views and
+the sign-off parts would have needed about 85 minutes more, past the end of
+the session. The run was stopped in the detailed route. It gives no routed
+figure.
+
+What the run showed
+-------------------
+
+* The delay buffers halfway to their inputs remove run 008's region-net
+  slew at global route: the worst core_clk tree input reads 67.8 ps
+  (``u_core_clock_leaf_284/A``, on the ICGx8DC), against 99.4 ps, and the
+  tree stage's figures barely move (mean 323.9 ps, latest 341.2 ps, skew
+  37.5 ps at SS).
+* The global router's guides across the notch's edges are the cause of the
+  stubborn marker: it came back in the gap that the first strips left, under
+  an M6 guide along the edge's gcell row.
+* Strips over the whole edges with narrow port windows keep the router out
+  of those gcells but leave about two markers at each port. Next: windows as
+  wide as the port's access needs (the via landing on the layers above and
+  below), or strips on the layers above and below the ports' layer only,
+  judged by a detailed route before a full run; and the finish's removal of
+  the strips, which no run has reached yet.
+* Without DRC rounds, markers that the iterations do not clear still cost
+  every one of the 64 iterations; a lower ``ROUTE_END_ITERATION`` for
+  markers that no longer fall would save that time.
+
+Run time (14 back-end threads, 4 for the front end): synthesis 125 s,
+floorplan 22 s, grid 20 s, placement 867 s, tree 1,261 s, shift 244 s;
+first route: global route and its repairs 1,548 + 215 + 288 + 149 s,
+detailed route 4,844 s and 13 iterations of a DRC round; second route:
+1,591 + 213 + 318 + 208 s, detailed route stopped after 22 iterations.

@@ -143,3 +143,16 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 1 router marker after 64 iterations and one DRC round
      - not recorded
      - 008_clean_rebuild.rst
+   * - 009
+     - c2dd1e8, then f362ae6 from the route stage (clean clone, ``make -j4 signoff``)
+     - detailed route, twice: the first left one M5 marker at the notch's
+       edge and was stopped in its DRC round; the second (whole-edge strips
+       with port windows) was stopped at iteration 22 with 136 markers at the
+       ports' windows
+     - +30.0 (func, global route estimates, second route)
+     - 0
+     - +25.0 (FF, func, global route estimates)
+     - 0 gcells
+     - 1 router marker (first route, 64 iterations); 136 at iteration 22 (second)
+     - not recorded
+     - 009_clean_signoff.rst

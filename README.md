@@ -49,12 +49,16 @@ threads. Run 008 (runs/008), the first clean-checkout `make signoff` with
 these, was stopped in detailed routing: one M5 spacing marker at the notch's
 lower edge stood through 64 iterations and a full DRC round, and eleven
 delay buffers on one region net read up to 99.4 ps at global route. Run 009
-(runs/009) carries the fixes of both causes: the delay buffers stand halfway
-between their driver and their input (worst clock-tree input at global route
-67.8 ps), and the route stage obstructs the in-die part of the gcells that
-cross the notch's edges on M4 to M7, with a window at each port, which the
-finish takes out again. Run 007's figures below come from the flow at
-76fd5a6.
+(runs/009) carries fixes for both causes. The delay buffers stand halfway
+between their driver and their input, and the worst clock-tree input at
+global route reads 67.8 ps. The route stage obstructs the in-die part of the
+gcells that cross the notch's edges on M4 to M7: with the port rows left out,
+the one marker came back between two ports; with the whole edges obstructed
+and a narrow window at each port (the head), about two markers stood at each
+port after 22 iterations, and the run was stopped there, since it could not
+end within the session. No routed figure of the new tree exists yet. The
+finish takes the strips out before the final views; no run has reached it.
+Run 007's figures below come from the flow at 76fd5a6.
 
 What changed since runs/004, with the run that showed it:
 
