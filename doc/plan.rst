@@ -539,7 +539,10 @@ both edges' whole length, with a window through every layer at each port,
 that the router's gcell grid is the one the strips assume. On run 009's tree
 the guides on M4 to M7 in those gcells fell from 476 to 88, and those that
 run along an edge from 14 to 2. M2 and M3 stay free there, for the cells
-under the strips. Markers left after the detailed router's 64 iterations go
+under the strips. In run 009 these windows left about two markers at each
+port after 22 iterations of detailed routing (runs/009), so their width is
+still open. The finish takes the strips out before the final views, since
+they only steer the routers. Markers left after the detailed router's 64 iterations go
 to sign-off as they are: a DRC round starts the router again over the whole
 die, about an hour, and moved no such marker.
 
