@@ -203,11 +203,12 @@ they are not layout and sign-off's router check reads the final database's
 obstructions; whether the wires at the ports then pass that check was not
 reached.
 
-The optimization iterations on about 140 markers took 1 to 6 minutes each
-(iteration 22: 5 min 58 s), so the 64 iterations would have ended after
-about 20:00, and the extraction, the eco, the finish, the hand-off views and
-the sign-off parts would have needed about 85 minutes more, past the end of
-the session. The run was stopped in the detailed route. It gives no routed
+The optimization iterations on about 140 markers took from 0.5 to 6.7
+minutes each, and longer as they went (iterations 20 to 22: 6.4, 6.7 and 6.0
+minutes), so the 42 iterations left would have taken hours, and the
+extraction, the eco, the finish, the hand-off views and the sign-off parts
+about 85 minutes more, past the end of the session. The run was stopped in
+its 23rd iteration, about 5 h 23 min after it began. It gives no routed
 figure.
 
 What the run showed
@@ -222,11 +223,14 @@ What the run showed
   stubborn marker: it came back in the gap that the first strips left, under
   an M6 guide along the edge's gcell row.
 * Strips over the whole edges with narrow port windows keep the router out
-  of those gcells but leave about two markers at each port. Next: windows as
-  wide as the port's access needs (the via landing on the layers above and
-  below), or strips on the layers above and below the ports' layer only,
-  judged by a detailed route before a full run; and the finish's removal of
-  the strips, which no run has reached yet.
+  of those gcells but leave about two markers at each port. Next: leave the
+  ports' own layer free along the port rows (M5 on the lower edge, M4 on the
+  west edge, both across the edge) and obstruct the layers that run along
+  the edge there (M4 and M6 on the lower edge, M5 and M7 on the west edge),
+  so that a port is reached on its own layer with no wall beside it and no
+  guide runs along the edge; or windows as wide as the via landings at a
+  port need. Either is to be judged by a detailed route before a full run,
+  as is the finish's removal of the strips, which no run has reached yet.
 * Without DRC rounds, markers that the iterations do not clear still cost
   every one of the 64 iterations; a lower ``ROUTE_END_ITERATION`` for
   markers that no longer fall would save that time.
