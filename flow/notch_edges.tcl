@@ -6,15 +6,21 @@
 # the gcell row across that edge, after 64 iterations and a full DRC round. The
 # part of those gcells that lies inside the die is therefore obstructed on
 # ROUTE_NOTCH_LAYERS, so that the global router sees no capacity there and the
-# edge of what the routers may use falls on a gcell boundary. Each port on the
-# edges keeps a window through the strips on every layer, ROUTE_NOTCH_PIN_WINDOW
-# um wider than the port on each side, so that the router can reach it; in run
-# 009, whose strips left out the port rows altogether, the marker came back
-# between two ports of the lower edge, under an M6 guide along the same row. M2
-# and M3 stay free, so that the cells under the strips keep their pin access.
-# The global router's region adjustment (set_global_routing_region_adjustment)
-# was tried first, on strips 0.1 to 0.6 um deep and on whole gcells, and left
-# the guides of run 008 unchanged.
+# edge of what the routers may use falls on a gcell boundary. In run 009, whose
+# first strips left out the port rows altogether, the marker came back between
+# two ports of the lower edge, under an M6 guide along the same row; its second
+# strips covered both edges whole on every layer, with a window ROUTE_NOTCH_PIN_WINDOW
+# um wider than each port on each side, and the detailed router then stood at
+# about two spacing markers at each port, all on the ports' own layers (M5 on
+# the lower edge, M4 on the west edge) against the walls of their windows. The
+# layer that an edge's ports use is therefore left free along that edge: it runs
+# across the edge, so that a wire on it inside the strip can only reach a port
+# or end in a via to a layer that the strip obstructs, save at a window. The
+# other layers keep the strips and the windows. M2 and M3 stay free, so that the
+# cells under the strips keep their pin access. The global router's region
+# adjustment (set_global_routing_region_adjustment) was tried first, on strips
+# 0.1 to 0.6 um deep and on whole gcells, and left the guides of run 008
+# unchanged.
 
 proc notch_box {block} {
   set die [$block getDieArea]
@@ -29,14 +35,14 @@ proc notch_box {block} {
 }
 
 # The shapes of the ports on the notch's lower edge (axis y) or its west edge
-# (axis x), as {xMin yMin xMax yMax} in dbu.
+# (axis x), as {xMin yMin xMax yMax layer} in dbu.
 proc notch_port_boxes {block axis edge} {
   set boxes {}
   foreach bterm [$block getBTerms] {
     foreach pin [$bterm getBPins] {
       foreach box [$pin getBoxes] {
         if {($axis eq "y" && [$box yMax] == $edge) || ($axis eq "x" && [$box xMax] == $edge)} {
-          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getName]]
         }
       }
     }
@@ -45,6 +51,25 @@ proc notch_port_boxes {block axis edge} {
     error "notch_edges: no ports on the notch edge at $axis = $edge"
   }
   return $boxes
+}
+
+# ROUTE_NOTCH_LAYERS less the layers of the given port shapes, as layer objects.
+proc strip_layers {tech boxes edge_name} {
+  set port_layers [lsort -unique [lmap box $boxes {lindex $box 4}]]
+  set layers {}
+  foreach name $::env(ROUTE_NOTCH_LAYERS) {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      error "notch_edges: no layer $name"
+    }
+    if {$name ni $port_layers} {
+      lappend layers $layer
+    }
+  }
+  if {[llength $layers] == 0} {
+    error "notch_edges: the ports of the $edge_name edge use every layer of ROUTE_NOTCH_LAYERS"
+  }
+  return [list $port_layers $layers]
 }
 
 # The parts of [low, high] that lie outside every window, for windows given as
@@ -85,36 +110,33 @@ proc reserve_notch_edges {} {
 
   # Along the lower edge the strip runs in x from the notch's corner to the die's
   # east edge, and along the west edge in y from the corner to the die's north
-  # edge, with a window at each port on every layer.
-  set south_windows [lmap box [notch_port_boxes $block y $notch_y] {
+  # edge, with a window at each port on every layer that the strip obstructs.
+  set south_ports [notch_port_boxes $block y $notch_y]
+  set west_ports [notch_port_boxes $block x $notch_x]
+  set south_windows [lmap box $south_ports {
     list [expr {[lindex $box 0] - $clearance}] [expr {[lindex $box 2] + $clearance}]
   }]
-  set west_windows [lmap box [notch_port_boxes $block x $notch_x] {
+  set west_windows [lmap box $west_ports {
     list [expr {[lindex $box 1] - $clearance}] [expr {[lindex $box 3] + $clearance}]
   }]
-  set strips {}
+  lassign [strip_layers $tech $south_ports lower] south_free south_layers
+  lassign [strip_layers $tech $west_ports west] west_free west_layers
+  set pieces 0
   foreach part [subtract_windows $notch_x $die_x $south_windows] {
-    lappend strips [list [lindex $part 0] $strip_y [lindex $part 1] $notch_y]
+    foreach layer $south_layers {
+      odb::dbObstruction_create $block $layer [lindex $part 0] $strip_y [lindex $part 1] $notch_y
+    }
+    incr pieces
   }
   foreach part [subtract_windows $notch_y $die_y $west_windows] {
-    lappend strips [list $strip_x [lindex $part 0] $notch_x [lindex $part 1]]
-  }
-  set layers {}
-  foreach name $::env(ROUTE_NOTCH_LAYERS) {
-    set layer [$tech findLayer $name]
-    if {$layer eq "NULL"} {
-      error "notch_edges: no layer $name"
+    foreach layer $west_layers {
+      odb::dbObstruction_create $block $layer $strip_x [lindex $part 0] $notch_x [lindex $part 1]
     }
-    lappend layers $layer
+    incr pieces
   }
-  foreach strip $strips {
-    foreach layer $layers {
-      odb::dbObstruction_create $block $layer {*}$strip
-    }
-  }
-  puts [format "route: notch edges obstructed on %s in %d pieces, %.3f um deep along the lower edge and %.3f um along the west edge, with %d port windows" \
-    $::env(ROUTE_NOTCH_LAYERS) [llength $strips] [ord::dbu_to_microns [expr {$notch_y - $strip_y}]] \
-    [ord::dbu_to_microns [expr {$notch_x - $strip_x}]] [expr {[llength $south_windows] + [llength $west_windows]}]]
+  puts [format "route: notch edges obstructed in %d pieces, %.3f um deep along the lower edge on %s (%s left free for its %d ports) and %.3f um along the west edge on %s (%s left free for its %d ports)" \
+    $pieces [ord::dbu_to_microns [expr {$notch_y - $strip_y}]] [lmap layer $south_layers {$layer getName}] $south_free [llength $south_ports] \
+    [ord::dbu_to_microns [expr {$notch_x - $strip_x}]] [lmap layer $west_layers {$layer getName}] $west_free [llength $west_ports]]
 }
 
 proc check_notch_gcells {} {
