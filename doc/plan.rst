@@ -532,19 +532,25 @@ edges, so a row of gcells along the lower edge and a column along the west
 edge lie partly in the notch. In runs 008 and 009 the global router ran M6
 guides along that row, and the detailed router left one M5 spacing marker
 against the notch's edge that 64 iterations and a full DRC round did not
-clear. The route stage therefore obstructs the in-die part of those gcells on
-M4 to M7 (0.300 um along the lower edge, 0.462 um along the west edge) over
-both edges' whole length, with a window through every layer at each port,
-0.05 um wider than the port on each side, and checks after global routing
-that the router's gcell grid is the one the strips assume. On run 009's tree
-the guides on M4 to M7 in those gcells fell from 476 to 88, and those that
-run along an edge from 14 to 2. M2 and M3 stay free there, for the cells
-under the strips. In run 009 these windows left about two markers at each
-port after 22 iterations of detailed routing (runs/009), so their width is
-still open. The finish takes the strips out before the final views, since
-they only steer the routers. Markers left after the detailed router's 64 iterations go
-to sign-off as they are: a DRC round starts the router again over the whole
-die, about an hour, and moved no such marker.
+clear. The route stage therefore obstructs the in-die part of those gcells
+(0.300 um along the lower edge, 0.462 um along the west edge) over both
+edges' whole length, and checks after global routing that the router's gcell
+grid is the one the strips assume. On run 009's tree the guides on M4 to M7
+in those gcells fell from 476 to 88, and those that run along an edge from 14
+to 2. M2 and M3 stay free there, for the cells under the strips. Run 009's
+strips covered M4 to M7 with a window through every layer at each port, 0.05
+um wider than the port on each side, and left 136 spacing markers after 22
+iterations of detailed routing, 74 on M5, 61 on M4 and 1 on M3: about two
+for each port on its own layer (37 ports on M5 along the lower edge, 32 on
+M4 along the west edge), a reading of the counts by layer, since the run was
+stopped before it wrote the markers' places (runs/009). Each edge now leaves its ports'
+own layer free, M5 along the lower edge and M4 along the west edge: that
+layer runs across the edge, and the three other layers, which keep the strips
+and the windows, still leave no upper layer that runs along either edge. The finish
+takes the strips out before the final views, since they only steer the
+routers. Markers left after the detailed router's 64 iterations go to
+sign-off as they are: a DRC round starts the router again over the whole die,
+about an hour, and moved no such marker.
 
 Power grid
 ----------
