@@ -11,12 +11,12 @@
 # two ports of the lower edge, under an M6 guide along the same row; its second
 # strips covered both edges whole on every layer, with a window ROUTE_NOTCH_PIN_WINDOW
 # um wider than each port on each side, and the detailed router then stood at
-# about two spacing markers at each port, all on the ports' own layers (M5 on
-# the lower edge, M4 on the west edge) against the walls of their windows. The
-# layer that an edge's ports use is therefore left free along that edge: it runs
-# across the edge, so that a wire on it inside the strip can only reach a port
-# or end in a via to a layer that the strip obstructs, save at a window. The
-# other layers keep the strips and the windows. M2 and M3 stay free, so that the
+# 136 spacing markers after 22 iterations, 74 on M5 and 61 on M4 (and 1 on
+# M3): about two for each port on its own layer, M5 along the lower edge and
+# M4 along the west edge, read from the counts by layer. The layer that an
+# edge's ports use is therefore left free along that edge, since it runs across
+# the edge; the other layers keep the strips and the windows, so that no upper
+# layer that runs along an edge is free there. M2 and M3 stay free, so that the
 # cells under the strips keep their pin access. The global router's region
 # adjustment (set_global_routing_region_adjustment) was tried first, on strips
 # 0.1 to 0.6 um deep and on whole gcells, and left the guides of run 008
