@@ -77,9 +77,9 @@ ROUTE_DRC_ROUNDS       = 0
 ROUTE_SLEW_MARGIN      = 25
 ROUTE_CAP_MARGIN       = 20
 # The part inside the die of the gcells that cross the notch's edges is obstructed
-# on the upper signal layers (flow/notch_edges.tcl gives the reason), with a
-# window at each of the edges' ports. The gcell size is the global router's,
-# checked after it runs.
+# on the upper signal layers (flow/notch_edges.tcl gives the reason), save the
+# layer of each edge's ports, with a window at each port. The gcell size is the
+# global router's, checked after it runs.
 ROUTE_NOTCH_LAYERS        = M4 M5 M6 M7
 ROUTE_NOTCH_PIN_WINDOW    = 0.05
 ROUTE_GCELL_SIZE          = 0.57
