@@ -6,7 +6,7 @@ source $::env(FLOW_DIR)/clock_moves.tcl
 # The stage runs as a chain of sessions, since a session reads one mode only.
 # ECO_STEP names the session: clock (clock pins moved to other tree drivers, and
 # their nets routed again globally), route (detailed route and extraction), vt
-# (setup and hold in ECO_MODE by Vt swaps on the extraction) and report (timing
+# (setup, hold and slew in ECO_MODE by Vt swaps on the extraction) and report (timing
 # of ECO_MODE on the extraction). The stage adds no cell and changes no cell's
 # footprint: a Vt swap keeps the cell's layout, so the wires and the pins' access
 # stay as they are.
@@ -167,6 +167,8 @@ switch $step {
     }
     write_mode_report $build_dir/5_eco_before_vt_$mode
     vt_repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_VT_PASSES)
+    # After the hold swaps, which take cells to slower flavours.
+    slew_repair $build_dir/5_eco_slew_$mode.rpt $::env(ECO_HOLD_MARGIN) $::env(ECO_VT_PASSES)
     write_mode_report $build_dir/5_eco_vt_$mode
     write_db $::env(ECO_OUTPUT)
   }

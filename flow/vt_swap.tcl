@@ -160,3 +160,85 @@ proc vt_repair {setup_margin hold_margin passes} {
   puts "eco: $swaps Vt swaps"
   return $swaps
 }
+
+# SLEW REPAIR
+# A pin over its slew limit takes the driver of its net to the next faster
+# flavour (RVT to LVT to SLVT), which keeps the layout and the route; the swap
+# is kept only if the hold slack through the driver at the fast corner stays
+# inside the hold margin. The extracted route of run 010 left five input pins
+# on one net over the slow corner's 320 ps (by up to 1.6 ps), which the route
+# stage's repair at global route, with its 25% margin, had not foreseen.
+
+# The pins of report_check_types -max_slew -violators, read from its report;
+# a line that is not of the report's known forms stops the stage.
+proc slew_violators {report} {
+  set pins {}
+  set channel [open $report]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*$} $line] || [regexp {^max slew$} $line] || [regexp {^-+$} $line] ||
+        [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]} {
+      continue
+    }
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+      lappend pins $pin
+      continue
+    }
+    close $channel
+    error "eco: unparsed line in the slew report $report: '$line'"
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+
+proc slew_repair {report hold_margin passes} {
+  set swaps 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    report_check_types -max_slew -violators > $report
+    set pins [slew_violators $report]
+    if {[llength $pins] == 0} {
+      break
+    }
+    set drivers [dict create]
+    foreach name $pins {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 0} {
+        puts "eco: slew at $name, not a cell pin, left as it is"
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        puts "eco: slew at $name, whose net has no single cell driver, left as it is"
+        continue
+      }
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    set progress 0
+    foreach name [dict keys $drivers] {
+      set inst [[ord::get_db_block] findInst $name]
+      set faster [dict get {R L L SL SL ""} [vt_of $inst]]
+      if {![swappable $inst] || $faster eq "" || [vt_twin $inst $faster] eq ""} {
+        puts "eco: slew on the net of $name ([[$inst getMaster] getName]), no faster flavour to take"
+        continue
+      }
+      set old [swap_vt $inst $faster]
+      set hold [worst_slack_through $inst min fast]
+      if {$hold ne "INF" && $hold < $hold_margin} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$old] 0]
+        puts [format "eco: slew on the net of %s, %s kept, since hold through it would be %.1f ps" $name $old $hold]
+      } else {
+        incr swaps
+        incr progress
+        puts "eco: slew $name $old to [[$inst getMaster] getName]"
+      }
+    }
+    puts "eco: slew pass $pass, [llength $pins] pins over their limit, $progress swaps kept"
+    if {$progress == 0} {
+      break
+    }
+  }
+  report_check_types -max_slew -violators > $report
+  set left [llength [slew_violators $report]]
+  puts "eco: $swaps Vt swaps for slew, $left pins over their limit left"
+  return $swaps
+}
