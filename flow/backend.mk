@@ -113,15 +113,19 @@ CTS_CLOCK_MOVES = \
 # moves are made at the tree stage now, and with none here the eco keeps the
 # route stage's detailed route.
 ECO_CLOCK_MOVES =
+# Clock ports that get a buffer beside them on the routed database (flow/port_buffers.tcl
+# gives the reason), and its cell, the tree stage's port buffer.
+ECO_PORT_BUFFERS     = hclk
+ECO_PORT_BUFFER_CELL = $(CTS_ROOT_DRIVER)
 # Nets on the cells beside a pin that the router finds without access are
-# routed again with that pin's nets.
+# routed again with that pin's nets; a port buffer keeps this clearance to every cell.
 ECO_NEIGHBOUR_HALO = 0.2
 # The eco times on the extraction, whose slack matched sign-off's within 0.1 ps
 # on run 006 (setup +18.0 against +18.0), so its margins cover only rounding.
 ECO_SETUP_MARGIN   = 10
 ECO_HOLD_MARGIN    = 10
 ECO_VT_PASSES      = 20
-eco_SETTINGS    = BACKEND_THREADS ECO_CLOCK_MOVES ECO_NEIGHBOUR_HALO SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER \
+eco_SETTINGS    = BACKEND_THREADS ECO_CLOCK_MOVES ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_NEIGHBOUR_HALO SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER \
                   ROUTE_END_ITERATION ROUTE_DRC_ROUNDS
 eco_vt_SETTINGS = BACKEND_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_PASSES SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER
 
@@ -210,7 +214,7 @@ route: shift
 # since the router can stop with DRT-1231, and the nets around that pin are then
 # unrouted for the next.
 ECO_STAGE   = STAGE_SETTINGS="$(call settings,eco)" $(STAGE)
-ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_moves.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
+ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_moves.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
 ECO_VT      = STAGE_SETTINGS="$(call settings,eco_vt)" $(STAGE)
 eco: route
 	@ECO_STEP=clock $(ECO_STAGE) eco_clock $(BUILD_DIR)/5_3_eco_clock.odb $(ECO_SCRIPTS) \

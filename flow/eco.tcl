@@ -2,14 +2,16 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/clock_moves.tcl
+source $::env(FLOW_DIR)/port_buffers.tcl
 
 # The stage runs as a chain of sessions, since a session reads one mode only.
-# ECO_STEP names the session: clock (clock pins moved to other tree drivers, and
-# their nets routed again globally), route (detailed route and extraction), vt
-# (setup, hold and slew in ECO_MODE by Vt swaps on the extraction) and report (timing
-# of ECO_MODE on the extraction). The stage adds no cell and changes no cell's
-# footprint: a Vt swap keeps the cell's layout, so the wires and the pins' access
-# stay as they are.
+# ECO_STEP names the session: clock (buffers at clock ports, clock pins moved to
+# other tree drivers, and their nets routed again globally), route (detailed
+# route and extraction), vt (setup, hold and slew in ECO_MODE by Vt swaps on the
+# extraction) and report (timing of ECO_MODE on the extraction). The only cells
+# that the stage adds are the port buffers, each in a gap clear of its
+# neighbours (flow/port_buffers.tcl); it changes no cell's footprint: a Vt swap
+# keeps the cell's layout, so the wires and the pins' access stay as they are.
 set build_dir $::env(BUILD_DIR)
 set step $::env(ECO_STEP)
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
@@ -76,11 +78,14 @@ switch $step {
       read_spef -corner $corner $build_dir/5_2_route.spef
     }
     write_clock_report $build_dir/5_eco_before_clock.rpt
-    if {[llength $::env(ECO_CLOCK_MOVES)] == 0} {
-      puts "eco: no clock pin moves, the routed database goes on as it is"
+    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0} {
+      puts "eco: no clock pin moves or port buffers, the routed database goes on as it is"
     } else {
       global_route -start_incremental
-      set nets [move_clock_pins $::env(ECO_CLOCK_MOVES)]
+      set nets [buffer_clock_ports $::env(ECO_PORT_BUFFERS) $::env(ECO_PORT_BUFFER_CELL)]
+      if {[llength $::env(ECO_CLOCK_MOVES)] > 0} {
+        lappend nets {*}[move_clock_pins $::env(ECO_CLOCK_MOVES)]
+      }
       foreach net $nets {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
@@ -95,11 +100,11 @@ switch $step {
   route {
     global_connect
 
-    # Without clock pin moves no net has changed since the route stage, whose
-    # detailed route is kept: the router would sweep the whole die again (about
-    # an hour on 6 threads for run 007) to find nothing to do.
-    if {[llength $::env(ECO_CLOCK_MOVES)] == 0} {
-      puts "eco: no clock pin moves, detailed routing left out"
+    # Without clock pin moves or port buffers no net has changed since the route
+    # stage, whose detailed route is kept: the router would sweep the whole die
+    # again (about an hour on 6 threads for run 007) to find nothing to do.
+    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0} {
+      puts "eco: no clock pin moves or port buffers, detailed routing left out"
     } else {
 
       # DETAILED ROUTE
