@@ -156,3 +156,13 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 1 router marker (first route, 64 iterations); 136 at iteration 22 (second)
      - not recorded
      - 009_clean_signoff.rst
+   * - 010
+     - 377e13e, then feace99 and 611d969 from the eco (clean clone, ``make -j4 signoff``)
+     - sign-off: SIGNOFF PASS, every target met (pass 3)
+     - +25.7 (func and capture, sign-off)
+     - 0
+     - +10.6 (FF, shift, sign-off)
+     - 0 gcells
+     - 0 router markers (route stage after 11 iterations; eco route after 4); drc and lvs pass
+     - 8,995 (standard cells, sign-off)
+     - 010_clean_signoff.rst

@@ -10,55 +10,37 @@ SRAM macros, with an L-shaped outline around the actuator's notch.
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: SIGNOFF PASS on run 007; not signed off by the project's own
-target check (one miss, below); release 1.0 is not declared, since no
-clean-checkout `make signoff` has finished.** The RTL is frozen
-(doc/plan.rst, RTL freeze), and the outline is the one declared at freeze.
-The layout of record is run 007 (runs/007): run 006's routed database with
-the eco stage on it, which moves five clock pins to nearer tree drivers,
-routes their nets again and repairs setup by ten Vt swaps (commits f440122
-and 76fd5a6 for the eco, 76fd5a6 for the finish, hand-off views and
-sign-off; e9c9d99 for the tree and route). Sign-off on run 007 reads:
+**Status: release 1.0. SIGNOFF PASS, and every target of the project's own
+check met, on run 010, a clean-checkout `make -j4 signoff` (runs/010). The
+block is one flat level, so SIGNOFF PASS holds at every level; sign-off's
+levels item does not apply (no hardened sub-block).** The RTL is frozen (doc/plan.rst, RTL freeze),
+and the outline is the one declared at freeze. Run 010 began from a clean
+clone at commit 377e13e and was brought forward twice in the eco stage with
+`git pull`, each time with `make -j4 signoff` started again in the same clone,
+every unchanged stage being up to date by its content hash: at feace99 (Vt
+swaps for five slew misses) and at 611d969 (a buffer at the hclk port). The
+figures below are those of pass 3, at 611d969; later commits change only
+documents, run records, the layout picture and `signoff/pending`, whose one
+row (clock-path slew) run 010 met and which is now empty. Sign-off reads:
 
 ```
 SIGNOFF PASS oeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-in every mode at both corners (setup +10.4 ps, hold +4.2 ps, clock-pin
-slew at TT 59.1 ps, 0 router markers, drc and lvs pass; runs/signoff.csv).
-The run before it failed only on a pending row whose item now passed, which
-was then removed (runs/007).
+in every mode at both corners (setup +25.7 ps, hold +10.6 ps, 0 router
+markers, drc and lvs pass; runs/signoff.csv). The project's target check
+passes every item: clock-path slew 72.8 ps at SS against the SDC's 75 ps,
+insertion 340.9 ps on core_clk and 234.5 ps on smp_clk, skew within 47 ps
+in each domain, sink slew at TT 59.3 ps, SLVT 8.4%. The netlist checks
+(controller with and without SDF, X, scan shift), the abstract check and
+every demonstration pass or reject as they must, and `make signoff` ends
+with status 0. `signoff/pending` holds no open item. Every timing and power
+figure rests on the fake SRAM macros' typical-only views, so each is an
+estimate.
 
-The project's target check misses one item on run 007: clock-path slew,
-84.4 ps at u_core_clock_region_4/A at SS against the SDC's 75 ps, on 4 of
-9,356 clock-tree pins (2 at FF), two on a long trunk net and two on the net
-of one solver clock gate. It stays in `signoff/pending` with its cause.
-Insertion (322.5 ps against 350), skew (36.4 ps at SS, 26.5 at FF), sink
-slew at TT (59.1 ps against 60) and the SLVT share pass. The project's
-netlist checks (controller with and without SDF, X, scan shift), the
-abstract check and every demonstration pass or reject as they must on run
-007. The parts of `make signoff` ran as separate make targets side by side
-on run 007's build folder (runs/007).
-
-**The head of main no longer rebuilds run 007.** Since commit 016a810 the
-tree stage makes run 007's five clock pin moves itself, adds a second trunk
-repeater for tree units more than 70 um from theirs and uses an ICGx8DC for
-clock gates over more than four leaves, so that the block is routed once
-and the eco keeps the route stage's detailed route; the back end runs on 14
-threads. Run 008 (runs/008), the first clean-checkout `make signoff` with
-these, was stopped in detailed routing: one M5 spacing marker at the notch's
-lower edge stood through 64 iterations and a full DRC round, and eleven
-delay buffers on one region net read up to 99.4 ps at global route. Run 009
-(runs/009) carries fixes for both causes. The delay buffers stand halfway
-between their driver and their input, and the worst clock-tree input at
-global route reads 67.8 ps. The route stage obstructs the in-die part of the
-gcells that cross the notch's edges on M4 to M7: with the port rows left out,
-the one marker came back between two ports; with the whole edges obstructed
-and a narrow window at each port (the head), about two markers stood at each
-port after 22 iterations, and the run was stopped there, since it could not
-end within the session. No routed figure of the new tree exists yet. The
-finish takes the strips out before the final views; no run has reached it.
-Run 007's figures below come from the flow at 76fd5a6.
+Open, and not a target: `make ci` took 1,536 s at feace99 against an aim of
+20 minutes; placement (about 17 minutes in CI) is its longest part, and
+trimming it would change the placement that every later stage starts from.
 
 What changed since runs/004, with the run that showed it:
 
@@ -80,33 +62,46 @@ What changed since runs/004, with the run that showed it:
   runs/007).
 * Slew, capacitance, setup and hold are repaired in every mode after global
   route; the routed layout has no slew miss in sign-off (runs/006). The eco
-  stage on the routed database adds no cell and keeps every footprint: clock
-  pin moves, a detailed route with a retry on DRT-1231, and Vt swaps on the
-  extraction in each mode (runs/007).
+  stage on the routed database keeps every footprint: clock pin moves, a
+  detailed route with a retry on DRT-1231, and Vt swaps on the extraction
+  in each mode (runs/007); since run 010 it also adds one buffer at the
+  hclk port, in a gap clear of its neighbours.
 * Hand-off views, the abstract check, the controller check on the routed
   netlist with SDF at SS and FF, and the power report by clock domain.
+* The core_clk tree makes its clock pin moves itself, puts a second trunk
+  repeater before units over 70 um away, an ICGx8DC over five or six
+  leaves, and each delay buffer halfway between its driver and its input:
+  no clock-tree pin over 75 ps once routed (runs/010; run 007 had four, up
+  to 84.4 ps).
+* The route stage obstructs the in-die part of the gcells that cross the
+  notch's edges, save the ports' own layer, so that no guide runs along an
+  edge: no marker after 11 iterations (runs/010; runs 008 and 009 each
+  stopped on markers there).
+* The eco stage puts a buffer beside the hclk port (its mux stood 74 um
+  away, 78.7 ps at its input) and takes a slew-missing net's driver to a
+  faster Vt (runs/010).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/007 |
-| setup, func and capture, SS | 0 ps | +10.4 ps (u_solver.phase[0] to op_b[2]) | runs/007, sign-off |
-| setup, shift, SS | 0 ps | +165.4 ps | runs/007, sign-off |
-| hold, every mode, FF | 0 ps | +4.2 ps (u_solver.op_a[3] to the scan input of stage_b[0][6]) | runs/007, sign-off |
-| insertion delay, core_clk / smp_clk, SS | 350 ps | 322.5 ps / 234.4 ps | runs/007, `make check-targets` |
-| skew per domain, SS / FF | 80 ps | core_clk 36.4 / 26.5, smp_clk 28.8 / 22.1, hclk 45.7 / 32.4 ps | runs/007, `make check-targets` |
-| clock-path slew, SS and FF | 75 ps (SDC) | **84.4 ps at u_core_clock_region_4/A (miss, 4 pins at SS, 2 at FF)** | runs/007, `make check-targets` |
-| register clock-pin slew, TT | 60 ps | 59.1 ps | runs/007, sign-off and `make check-targets` |
-| port skew against the mean arrival | sign-off's budget | pass | runs/007, sign-off |
-| SLVT share of cells | 35% | 8.1% | runs/007, `make check-targets` |
-| static IR drop | 2.5% | 2.08% (14.6 mV) | runs/007, sign-off |
-| power at TT, workload | none | 102.4 mW, of which 81.2 mW macros (40.0 mW the specification's per-instance figure); by group 102.28 mW at TT and 99.75 mW at SS, core_clk 19.85 / 17.41 mW (doc/plan.rst, Power) | runs/007, sign-off and `make power-report` |
-| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 58.2% routed | runs/007, `make check-targets` |
-| standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/007 (run 006's synthesis) |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/007, sign-off |
-| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/007, sign-off |
-| mutants caught, all / control | 85% / 70% | 86.7% / 75% | runs/007, sign-off |
+| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/010 |
+| setup, func and capture, SS | 0 ps | +25.7 ps (u_solver.op_b[30] to u_solver.u_fma.add_x[13]) | runs/010, sign-off |
+| setup, shift, SS | 0 ps | +146.7 ps | runs/010, sign-off |
+| hold, every mode, FF | 0 ps | +10.6 ps (shift, scan_in[1] to u_capture_writer.obs_word_first[4]); func and capture +17.5 ps | runs/010, sign-off |
+| insertion delay, core_clk / smp_clk, SS | 350 ps | 340.9 ps / 234.5 ps | runs/010, `make check-targets` |
+| skew per domain, SS / FF | 80 ps | core_clk 46.9 / 33.9, smp_clk 28.4 / 21.7, hclk 45.9 / 32.0 ps | runs/010, `make check-targets` |
+| clock-path slew, SS and FF | 75 ps (SDC) | 72.8 ps at SS (u_fifo_ref.write_gray[3]/CLK), 54.5 ps at FF; 0 of 9,402 clock-tree pins over | runs/010, `make check-targets` |
+| register clock-pin slew, TT | 60 ps | 59.3 ps | runs/010, `make check-targets`; sign-off's clocks item passes |
+| port skew against the mean arrival | sign-off's budget | pass | runs/010, sign-off |
+| SLVT share of cells | 35% | 8.4% | runs/010, `make check-targets` |
+| static IR drop | 2.5% | 2.08% VDD (14.6 mV), 1.82% VSS | runs/010, sign-off |
+| power at TT, workload | none | 102.5 mW (sign-off); by group 102.43 mW at TT and 99.91 mW at SS, core_clk 20.00 / 17.57 mW, macros 41.19 mW from their views plus the specification's 40.00 mW (doc/plan.rst, Power) | runs/010, sign-off and `make power-report` |
+| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 58.2% routed | runs/010, `make check-targets` |
+| standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/010, sign-off |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/010, sign-off |
+| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/010, sign-off |
+| mutants caught, all / control | 85% / 70% | 86.7% / 75% | runs/010, sign-off |
 
 Every timing and power figure above rests on the fake SRAM macros'
 typical-only views, so each is an estimate. The outline at RTL freeze is a
@@ -144,7 +139,7 @@ scratch disk.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, and the flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make eco` | the tree, route and eco stages: clock pin moves on the routed database and their detailed route (none at present; the tree stage makes its own), extraction, and Vt swaps in each mode (the finish starts from it) |
+| `make eco` | the tree, route and eco stages: a buffer beside the hclk port and clock pin moves on the routed database (none at present; the tree stage makes its own) with their detailed route, extraction, and Vt swaps for setup, hold and slew in each mode (the finish starts from it) |
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks, the target check and the abstract check, each with its failing-input demonstration |
 | `make power-report` | power of the final layout at TT and SS by clock domain and for the macros, with the workload's activity |
 | `make layout-picture` | the picture above, from the final layout |
