@@ -91,23 +91,25 @@ slow corner, from the pin to the register and SRAM clock pins:
      - skew
      - source
    * - core_clk
-     - 304.4 ps
-     - 322.5 ps
-     - 36.4 ps
-     - runs/007, routed and extracted
+     - 310.0 ps
+     - 340.9 ps
+     - 46.9 ps
+     - runs/010, routed and extracted
    * - smp_clk
-     - 220.7 ps
-     - 234.4 ps
-     - 28.8 ps
-     - runs/007, routed and extracted
+     - 220.6 ps
+     - 234.5 ps
+     - 28.4 ps
+     - runs/010, routed and extracted
    * - hclk
-     - 201.0 ps
-     - 231.3 ps
-     - 45.7 ps
-     - runs/007, routed and extracted
+     - 205.2 ps
+     - 235.8 ps
+     - 45.9 ps
+     - runs/010, routed and extracted
 
-At the fast corner core_clk spans 188.6 to 215.1 ps, smp_clk 136.3 to
-158.4 ps and hclk 118.9 to 151.3 ps (runs/007, target check).
+At the fast corner core_clk spans 189.1 to 222.9 ps, smp_clk 136.7 to
+158.5 ps and hclk 127.2 to 159.2 ps (runs/010, target check). hclk enters
+through an SLVT BUFx24 beside its pin, which the eco stage adds, and then the
+mux, as core_clk and smp_clk enter through a BUFx24 and their controllers.
 All of these figures rest on the SRAMs' typical-only views and are
 estimates.
 
@@ -162,7 +164,7 @@ Test
 * In a capture window the controller selected by test_domain gives exactly
   two functional pulses after scan_en falls. 2'b11 and 2'b00 select none.
 * The 16 scan chains run from scan_in[i] to scan_out[i], and the flow writes
-  their order to ``scan_chains.txt``. In runs/007 they hold 7,503 flops,
+  their order to ``scan_chains.txt``. In runs/007 and runs/010 they hold 7,503 flops,
   469 on each chain but chain 8 (468). Chain 13 passes from core_clk to
   smp_clk flops and chain 14 from smp_clk to hclk flops, each through one
   lockup latch. The flops have only an inverted output, so a chain's
@@ -173,9 +175,10 @@ Power
 -----
 
 The static IR-drop limit of 2.5% is shared between the block and the chip
-grid, since their drops add. Sign-off on runs/007's layout read 2.08% on
-VDD and 1.82% on VSS (as on runs/006's), both at the ref FIFO's register
-file near the west edge, at the workload's power of 102.4 mW at TT. Of that,
+grid, since their drops add. Sign-off on runs/010's layout read 2.08% on
+VDD (14.6 mV) and 1.82% on VSS, as on runs/006's and runs/007's; the lowest
+VDD in its voltage map is at the ref FIFO's register file near the west
+edge. The workload's power is 102.5 mW at TT (sign-off). Of that,
 81.2 mW is the macros': 41.2 mW from their typical-only views and 40.0 mW
 that the specification adds for the 12 instances, so the figures are
 estimates. The plan (Power) gives the power by clock domain at TT and SS.

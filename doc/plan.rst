@@ -546,9 +546,10 @@ M4 along the west edge), a reading of the counts by layer, since the run was
 stopped before it wrote the markers' places (runs/009). Each edge now leaves its ports'
 own layer free, M5 along the lower edge and M4 along the west edge: that
 layer runs across the edge, and the three other layers, which keep the strips
-and the windows, still leave no upper layer that runs along either edge. The finish
-takes the strips out before the final views, since they only steer the
-routers. Markers left after the detailed router's 64 iterations go to
+and the windows, still leave no upper layer that runs along either edge. In
+run 010 the detailed route then ended with no marker after 11 iterations.
+The finish takes the strips out before the final views (213 obstructions in
+run 010), since they only steer the routers. Markers left after the detailed router's 64 iterations go to
 sign-off as they are: a DRC round starts the router again over the whole die,
 about an hour, and moved no such marker.
 
@@ -578,21 +579,21 @@ specification adds a fixed power to each instance of a macro (8 x 4.0 mW,
 2 x 2.5 mW and 2 x 1.5 mW, 40.0 mW in all), which the report adds as
 sign-off does. The macros' figures are therefore estimates.
 
-.. list-table:: Power of runs/007's layout in milliwatts (estimates)
+.. list-table:: Power of runs/010's layout in milliwatts (estimates)
    :header-rows: 1
 
    * - group
      - TT
      - SS
    * - core_clk
-     - 19.85
-     - 17.41
+     - 20.00
+     - 17.57
    * - smp_clk
      - 0.98
      - 0.87
    * - hclk
      - 0.25
-     - 0.26
+     - 0.27
    * - scan_clk, crossings and the rest
      - 0.01
      - 0.02
@@ -603,14 +604,15 @@ sign-off does. The macros' figures are therefore estimates.
      - 40.00
      - 40.00
    * - total
-     - 102.28
-     - 99.75
+     - 102.43
+     - 99.91
 
-Sign-off's power check read 102.4 mW at TT on the same layout (runs/007).
-Leakage is 0.12 mW of core_clk's 19.9 mW at TT and 0.85 mW of its 17.4 mW
-at SS. On runs/006's layout, before the eco, the report gave 102.30 mW at
-TT and 99.76 mW at SS (core_clk 19.88 and 17.43 mW); on runs/004's, 100.80
-and 98.15 mW.
+``make power-report`` ran at commit 611d969 on run 010's final database, in
+the clone of that run. Sign-off's power check read 102.5 mW at TT on the
+same layout (runs/010). Leakage is 0.12 mW of core_clk's 20.0 mW at TT and
+0.87 mW of its 17.6 mW at SS. On runs/007's layout the report gave 102.28
+mW at TT and 99.75 mW at SS (core_clk 19.85 and 17.41 mW); on runs/006's,
+before its eco, 102.30 and 99.76 mW; on runs/004's, 100.80 and 98.15 mW.
 
 Clock trees
 -----------

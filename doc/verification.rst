@@ -733,7 +733,8 @@ Icarus finds every SDF entry by a search of the whole flat top, which makes
 a full annotation slow (about 80 minutes at SS). ``icarus_sdf.py`` therefore
 keeps only the cells and interconnects in the fan-in of the three clock
 roots (pin Y of the two controllers' muxes and of the hclk mux): 67 cells on
-the layouts of runs/006 and runs/007. Nothing outside that fan-in can change a root, so
+the layouts of runs/006 and runs/007, and 68 on runs/010's, with the hclk
+port buffer. Nothing outside that fan-in can change a root, so
 the pulse checks see the delays that matter to them. The converter also
 renames the flat instances (Icarus splits SDF paths at every dot), merges
 conditional paths into one triple that spans them, and leaves out the
@@ -845,33 +846,34 @@ Results
      - netlist
      - result
    * - controller
-     - ``build/oeq/1_synth.v`` of runs/007 (run 006's synthesis)
+     - ``build/oeq/1_synth.v`` of runs/010 (the same as run 006's synthesis)
      - Pass: two full-width pulses per window from the selected controller
        with scan_en falling at each phase, none in shift, none with
        test_domain 00 or 11, and no runt on the hclk root when test_mode
        changes under reset.
    * - xcheck
-     - ``1_synth.v`` of runs/007
+     - ``1_synth.v`` of runs/010
      - Pass: 1,277 core_clk and 300 hclk cycles with no unknown control
        output, and ID reads 0x4F455131. On runs/004's netlist it failed with
        1,274 errors, because coef_first, coef_last and coef_enable stayed X
        while coef_valid was 0 after the reset, which the RTL now prevents.
    * - scan_shift
-     - ``build/oeq/6_final.v`` of runs/007 and its ``scan_chains.txt``
+     - ``build/oeq/6_final.v`` of runs/010 and its ``scan_chains.txt``
      - Pass: 16 chains of 468 and 469 flops, 7,503 flops in all, with the
        two lockup latches.
    * - controller_ss, controller_ff
-     - ``6_final.v`` of runs/007 with SDF from its ``6_final.odb`` and
-       ``6_final.spef``, the roots' fan-in annotated (67 cells)
+     - ``6_final.v`` of runs/010 with SDF from its ``6_final.odb`` and
+       ``6_final.spef``, the roots' fan-in annotated (68 cells)
      - Pass at both corners, with the same windows as the zero-delay run.
-       Port to root in functional mode: core 62.3 ps, smp 64.2 ps, hclk
-       57.6 ps at SS; 36.0, 36.9 and 32.0 ps at FF. On runs/004's layout a
+       Port to root in functional mode: core 62.4 ps, smp 64.2 ps, hclk
+       61.1 ps at SS; 36.0, 36.9 and 38.6 ps at FF (runs/007: hclk 57.6
+       and 32.0 ps, before the hclk port buffer). On runs/004's layout a
        run at SS with the whole SDF annotated (62,837 cells; the macros'
        pins and paths left out, since their models have no specify block)
-       also passed; it was not repeated on runs/006 or runs/007.
+       also passed; it was not repeated on runs/006, runs/007 or runs/010.
    * - the five demonstrations
      - as above
-     - Each check rejects its faulty netlist (runs/006 and runs/007). With delays, the
+     - Each check rejects its faulty netlist (runs/006, runs/007 and runs/010). With delays, the
        DR5 fault gives 16 errors at SS and 14 at FF (runt high phases on the
        core root). The scan_shift demonstration first stopped in its
        mutator on runs/006, since a hold buffer now sits on the link that it
