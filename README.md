@@ -46,20 +46,22 @@ What changed since runs/004, with the run that showed it:
 
 * Synthesis keeps the RTL's register names (arrays mapped word by word,
   state machines not recoded, every flop kept): sign-off's rtl check passes
-  (runs/005 trial, runs/006 and runs/007 sign-off), where runs/004 had 1,697
+  (runs/005 trial, runs/006, runs/007 and runs/010 sign-off), where runs/004 had 1,697
   registers and 34 RAM inputs different.
 * coef_first, coef_last and coef_enable are known after reset: the
-  four-state check passes (runs/006, runs/007).
+  four-state check passes (runs/006, runs/007, runs/010).
 * The core_clk tree is laid out by script from the pin at the sinks'
   centroid, and the eco moved the pins of one leaf whose feed went round an
   SRAM. Routed (runs/007): mean 304.4 ps, latest 322.5 ps, skew 36.4 ps at
   SS and 26.5 ps at FF, against a latest arrival of 372.7 ps and skew of
-  94.4 / 82.9 ps in runs/004 and 359.4 / 74.1 ps in runs/006. The trunk
+  94.4 / 82.9 ps in runs/004 and 359.4 / 74.1 ps in runs/006; in runs/010,
+  with the tree stage's changes below, mean 310.0 ps, latest 340.9 ps, skew
+  46.9 / 33.9 ps. The trunk
   carries a double-spacing rule at default width; at double width the
   router did not converge (run 005).
 * The test-mode path from core_rst_n to hrdata is bounded by the scan_clk
   period that captures it; shift and capture meet setup and hold (runs/006,
-  runs/007).
+  runs/007, runs/010).
 * Slew, capacitance, setup and hold are repaired in every mode after global
   route; the routed layout has no slew miss in sign-off (runs/006). The eco
   stage on the routed database keeps every footprint: clock pin moves, a
