@@ -38,8 +38,9 @@ with status 0. `signoff/pending` holds no open item. Every timing and power
 figure rests on the fake SRAM macros' typical-only views, so each is an
 estimate.
 
-Open, and not a target: `make ci` took 1,536 s at feace99 against an aim of
-20 minutes; placement (about 17 minutes in CI) is its longest part, and
+Open, and not a target: `make ci` took 1,536 s at feace99 and 1,370 s at
+9d295a7 (clean clones, empty HOME) against an aim of 20 minutes; placement
+(15 to 17 minutes in CI) is its longest part, and
 trimming it would change the placement that every later stage starts from.
 
 What changed since runs/004, with the run that showed it:
