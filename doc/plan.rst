@@ -619,12 +619,13 @@ Clock trees
 
 Each functional clock port drives an SLVT BUFx24 beside the pin, and that
 buffer drives the domain's controller (core_clk, smp_clk) or the hclk mux.
-The tree stage places the core_clk and smp_clk buffers; the hclk buffer goes
-in at the eco stage on the routed database, in the nearest row gap 0.2 um
-clear of every cell (``flow/port_buffers.tcl``), since in run 010 the hclk
-mux stood 74 um from its port and its hclk input read 78.7 ps at SS with
-only the SDC's driving cell (BUFx4) to drive that wire. The controller's gate and mux are SLVT
-cells, and an SLVT BUFx24 after the mux drives the tree. core_clk enters on
+The tree stage places the three buffers, the two controllers and the hclk
+mux beside their pins. In run 010 the hclk mux stood 74 um from its port and
+its hclk input read 78.7 ps at SS with only the SDC's driving cell (BUFx4)
+on that wire, and the buffer went in at the eco stage on the routed database
+(``flow/port_buffers.tcl``, still there for ``ECO_PORT_BUFFERS``). The
+controller's gate and mux are SLVT cells, and an SLVT BUFx24 after the mux
+drives the tree. core_clk enters on
 the south edge at x = 121.5 um, below the centroid of its 6,500 register and
 12 SRAM clock pins, and its controller and root buffer are placed beside the
 pin by script.

@@ -47,16 +47,24 @@ CTS_BALANCE_MARGIN      = 10
 CTS_PAD_BUFFER          = BUFx4f_ASAP7_75t_SL
 CTS_WIRE_LAYER          = M5
 CTS_APPLY_NDR           = none
-# Fast-corner hold came out 10 ps below the repair's margin once extracted (run 004).
-HOLD_SLACK_MARGIN       = 25
+# HOLD MARGINS
+# Every hold repair times new nets on placement parasitics, and the route
+# stage's is the last. On run 010's links, the extraction read hold below that
+# estimate by more than 7.5 ps on 1% of them and by more than 10 ps on 22 of
+# 7,487 (runs/011); the eco stage's Vt swaps then lift what the extraction puts
+# under ECO_HOLD_MARGIN. The tree and shift stages repair to the same margin,
+# so that the route stage repairs only what its own setup repair moved.
+CTS_HOLD_MARGIN         = 10
+SHIFT_HOLD_MARGIN       = 10
+ROUTE_HOLD_MARGIN       = 10
 HOLD_MAX_BUFFER_PERCENT = 30
 cts_SETTINGS = BACKEND_THREADS CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_DRIVER CTS_CLOCK_GATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
                CTS_CORE_REGIONS CTS_TRUNK_REPEATERS CTS_TRUNK_REACH CTS_REGION_BUFFER CTS_BRANCH_SIZE CTS_BRANCH_BUFFER CTS_LEAF_SIZE CTS_LEAF_SPAN \
                CTS_LEAF_BUFFER CTS_CLOCK_GATE_LARGE CTS_GATE_XL_LEAVES CTS_CLOCK_GATE_XL CTS_BALANCE_MARGIN CTS_PAD_BUFFER CTS_CLOCK_MOVES \
-               HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN
+               CTS_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN
 
 # SHIFT MODE
-shift_SETTINGS = BACKEND_THREADS HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SETUP_SLACK_MARGIN CTS_WIRE_LAYER
+shift_SETTINGS = BACKEND_THREADS SHIFT_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT SETUP_SLACK_MARGIN CTS_WIRE_LAYER
 
 # ROUTING
 # Signals on M2 to M7, M8 and M9 for power alone. A global route with more
@@ -84,7 +92,7 @@ ROUTE_NOTCH_LAYERS        = M4 M5 M6 M7
 ROUTE_NOTCH_PIN_WINDOW    = 0.05
 ROUTE_GCELL_SIZE          = 0.57
 route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROUTE_END_ITERATION ROUTE_DRC_ROUNDS \
-                 ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN HOLD_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS \
+                 ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS \
                  SETUP_SLACK_MARGIN CTS_WIRE_LAYER ROUTE_NOTCH_LAYERS ROUTE_NOTCH_PIN_WINDOW ROUTE_GCELL_SIZE
 
 # CLOCK PIN MOVES
@@ -114,8 +122,9 @@ CTS_CLOCK_MOVES = \
 # route stage's detailed route.
 ECO_CLOCK_MOVES =
 # Clock ports that get a buffer beside them on the routed database (flow/port_buffers.tcl
-# gives the reason), and its cell, the tree stage's port buffer.
-ECO_PORT_BUFFERS     = hclk
+# gives the reason), and its cell, the tree stage's port buffer. The tree stage
+# places the hclk port buffer and mux beside the port now.
+ECO_PORT_BUFFERS     =
 ECO_PORT_BUFFER_CELL = $(CTS_ROOT_DRIVER)
 # Nets on the cells beside a pin that the router finds without access are
 # routed again with that pin's nets; a port buffer keeps this clearance to every cell.
@@ -354,3 +363,23 @@ power-report: finish
 	done
 	@cat $(foreach corner,$(POWER_CORNERS),$(POWER_DIR)/power_$(corner).txt) > $(BUILD_DIR)/power_report.txt
 	@cat $(BUILD_DIR)/power_report.txt
+
+# HOLD BUFFER CENSUS
+# Hold buffers of the final database by the stage that inserted them and the
+# endpoint that each serves, and the hold of the scan links with and without them.
+CENSUS_STAGES = tree 5_1_cts shift 5_1_shift route_func 5_2_global route_shift 5_2_global_shift route_capture 5_2_global_capture
+CENSUS_MODES  = func shift
+
+.PHONY: hold-census
+hold-census: finish
+	@mkdir -p $(BUILD_DIR)/logs
+	@pids=""; for mode in $(CENSUS_MODES); do \
+	  CENSUS_MODE=$$mode CENSUS_STAGES="$(CENSUS_STAGES)" CENSUS_REPORT=$(BUILD_DIR)/hold_census_$$mode.txt \
+	    $(OPENROAD) $(FLOW_DIR)/checks/hold_census.tcl > $(BUILD_DIR)/logs/hold_census_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(CENSUS_MODES); do \
+	  grep -q "^census: report in" $(BUILD_DIR)/logs/hold_census_$$mode.log || { tail -n 5 $(BUILD_DIR)/logs/hold_census_$$mode.log; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL: hold census, logs in $(BUILD_DIR)/logs"; exit 1; fi
+	@sed -n '1,/^Sample paths/p' $(BUILD_DIR)/hold_census_func.txt
+	@sed -n '/^Scan links/,/^Sample paths/p' $(BUILD_DIR)/hold_census_shift.txt

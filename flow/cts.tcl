@@ -50,7 +50,7 @@ proc port_location {port} {
   return [list [$box xMin] [$box yMin]]
 }
 
-foreach {port controller} {smp_clk u_smp_clock_controller core_clk u_core_clock_controller} {
+foreach {port controller} {smp_clk u_smp_clock_controller core_clk u_core_clock_controller hclk u_hclk_mux} {
   lassign [port_location $port] x y
   foreach inst [$block getInsts] {
     if {[string match $controller.* [$inst getName]]} {
@@ -61,7 +61,7 @@ foreach {port controller} {smp_clk u_smp_clock_controller core_clk u_core_clock_
 
 # A buffer at each functional clock port drives its controller, so that the port
 # meets a buffer and the controller's own flops hang below one.
-foreach port {core_clk smp_clk} {
+foreach port {core_clk smp_clk hclk} {
   insert_buffer -buffer_cell $::env(CTS_ROOT_DRIVER) -net [[[$block findBTerm $port] getNet] getName] \
     -location [lmap value [port_location $port] {ord::dbu_to_microns $value}] -buffer_name u_${port}_port_buffer
 }
@@ -555,11 +555,18 @@ foreach inputs [list $region_units $branch_units] {
 }
 write_clock_report $build_dir/5_cts_clock_before_repair.rpt
 
+# CHAIN ORDER
+order_chains_by_leaf $build_dir/scan_chains_placed.txt $build_dir/scan_chains.txt $build_dir/synchronizers.txt
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at the slow one and hold at both.
+# The scan links get their hold repair in shift mode.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+set scan_inputs [hold_scan_inputs_apart]
+repair_hold $::env(CTS_HOLD_MARGIN)
+unset_path_exceptions -hold -to $scan_inputs
 repair_scan_chains $build_dir/scan_chains.txt
 
 # DETAILED PLACEMENT

@@ -22,25 +22,27 @@ top = placed.top_cell()
 
 # PICTURE LAYOUT
 # Each standard cell becomes a box on the layer of its top-level unit, each macro
-# a box of its own colour, and the die outline a frame.
+# a dark box, and the die outline a frame.
 palette = [0x1f77b4, 0xff7f0e, 0x2ca02c, 0xd62728, 0x9467bd, 0x8c564b, 0xe377c2,
-           0x17becf, 0xbcbd22, 0x7f7f7f, 0x393b79, 0xad494a]
+           0x17becf, 0xbcbd22, 0x393b79, 0x98df8a, 0xb0b0b0]
 picture = pya.Layout()
 picture.dbu = placed.dbu
 cell = picture.create_cell("oeq")
 die_layer = picture.layer(1000, 0, "die")
 macro_layer = picture.layer(1001, 0, "macros")
 label_layer = picture.layer(1002, 0, "labels")
+macro_label_layer = picture.layer(1003, 0, "macro labels")
 
 units = {}
 areas = {}
+macros = []
 for instance in top.each_inst():
     box = instance.bbox()
     name = instance.property(1) or ""
     master = instance.cell.name
     if master.startswith("fake"):
         cell.shapes(macro_layer).insert(box)
-        cell.shapes(label_layer).insert(pya.Text(name.split(".")[0], box.center().x, box.center().y))
+        macros.append((name.split(".")[0], box))
         continue
     if master.startswith(("VIA", "TAPCELL", "FILLER", "DECAP")) or box.empty():
         continue
@@ -57,9 +59,6 @@ for unit, boxes in units.items():
     target = unit_layers[unit if unit in shown else "other"]
     for box in boxes:
         cell.shapes(target).insert(box)
-    if unit in shown:
-        centre = pya.Region(boxes).bbox().center()
-        cell.shapes(label_layer).insert(pya.Text(unit, centre.x, centre.y))
 
 with open(def_file) as text:
     for line in text:
@@ -69,8 +68,46 @@ with open(def_file) as text:
                        for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", line)]
             if len(corners) == 2:
                 corners = [corners[0], pya.Point(corners[1].x, corners[0].y), corners[1], pya.Point(corners[0].x, corners[1].y)]
-            cell.shapes(die_layer).insert(pya.Polygon(corners))
+            die = pya.Polygon(corners)
+            cell.shapes(die_layer).insert(die)
             break
+
+# LEGEND
+# Names are drawn as polygons in the vector font so that they scale with the
+# picture; the screen font stays a few pixels high whatever the image size.
+generator = pya.TextGenerator.default_generator()
+font_height = generator.dheight() / picture.dbu
+empty = pya.Region(die.bbox()) - pya.Region(die)
+if empty.is_empty():
+    legend = pya.Box(die.bbox().right, die.bbox().bottom, die.bbox().right + die.bbox().height() // 2, die.bbox().top)
+else:
+    legend = max(empty.each(), key=lambda piece: piece.area()).bbox()
+legend = legend.enlarged(-legend.height() // 25, -legend.height() // 25)
+
+entries = shown + ["other"]
+pitch = legend.height() / len(entries)
+longest = max(generator.text(entry, picture.dbu).bbox().width() for entry in entries)
+magnification = min(0.65 * pitch / font_height, 0.8 * legend.width() / (longest + 2 * font_height))
+swatch = round(font_height * magnification)
+left = legend.left + (legend.width() - round(longest * magnification) - 2 * swatch) // 2
+for row, entry in enumerate(entries):
+    bottom = round(legend.top - (row + 1) * pitch + (pitch - swatch) / 2)
+    cell.shapes(unit_layers[entry]).insert(pya.Box(left, bottom, left + swatch, bottom + swatch))
+    label = generator.text(entry, picture.dbu, magnification)
+    label.move(left + 2 * swatch, bottom)
+    cell.shapes(label_layer).insert(label)
+
+# MACRO LABELS
+# Each name runs along its macro at the legend size, smaller only where the macro is too short.
+for name, box in macros:
+    label = generator.text(name, picture.dbu).bbox()
+    length, breadth = max(box.width(), box.height()), min(box.width(), box.height())
+    fit = min(0.9 * length / label.width(), 0.6 * breadth / label.height())
+    label = generator.text(name, picture.dbu, min(magnification, fit))
+    if box.height() > box.width():
+        label.transform(pya.Trans(pya.Trans.R90))
+    label.move(box.center() - label.bbox().center())
+    cell.shapes(macro_label_layer).insert(label)
 
 # RENDER
 picture_file = os.path.splitext(image_file)[0] + "_picture.gds"
@@ -84,7 +121,8 @@ view.max_hier()
 colors = {unit_layers[unit]: (palette[position], 0) for position, unit in enumerate(shown + ["other"])}
 colors[macro_layer] = (0x404040, 0)
 colors[die_layer] = (0x000000, 1)
-colors[label_layer] = (0x000000, 1)
+colors[label_layer] = (0x000000, 0)
+colors[macro_label_layer] = (0xffffff, 0)
 numbers = {picture.get_info(index).layer: style for index, style in colors.items()}
 layer = view.begin_layers()
 while not layer.at_end():
@@ -98,4 +136,4 @@ while not layer.at_end():
     layer.next()
 
 view.zoom_fit()
-view.save_image(image_file, int(width), int(height))
+view.save_image_with_options(image_file, int(width), int(height), 0, 2, 0, pya.DBox(), False)

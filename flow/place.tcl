@@ -14,7 +14,7 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 write_db $build_dir/4_1_global.odb
 
 # SCAN CHAINS
-scan_stitch $::env(SCAN_CHAINS) $build_dir/scan_chains.txt $build_dir/synchronizers.txt
+scan_stitch $::env(SCAN_CHAINS) $build_dir/scan_chains_placed.txt $build_dir/synchronizers.txt
 
 # REPAIR
 # Each tie cell is split so that every constant load has one nearby.

@@ -35,6 +35,18 @@ proc set_flow_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx2* DFFHQNx3* DH* DLL*}
 }
 
+# HOLD REPAIR
+# The delay cells (HB1xp67 to HB4xp67) fall under the *xp* pattern, which keeps
+# the weak cells out of every other repair. Freed for hold alone, they give
+# about 2.5 times a BUFx2's delay per cell (HB4xp67 RVT 33.8 ps at FF, against
+# 12.8 ps, least load). With them, a trial repair in shift mode took HB4xp67
+# only (655 cells for 723 endpoints).
+proc repair_hold {margin} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7*}]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  set_flow_dont_use
+}
+
 proc set_flow_parasitics {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10

@@ -58,12 +58,18 @@ proc check_overflow {congestion_report} {
 # endpoints, so the new nets are estimated by placement, as short nets beside
 # their loads, and are routed together at the end.
 proc repair_mode_timing {congestion_report} {
-  global build_dir
+  global build_dir mode
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
   est::set_parasitics_src placement
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  if {$mode ne "shift"} {
+    set scan_inputs [hold_scan_inputs_apart]
+  }
+  repair_hold $::env(ROUTE_HOLD_MARGIN)
+  if {$mode ne "shift"} {
+    unset_path_exceptions -hold -to $scan_inputs
+  }
   repair_scan_chains $build_dir/scan_chains.txt
   detailed_placement
   check_placement -verbose

@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # crossings between the functional domains become paths of one clock whose hold
 # the functional mode never sees.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+repair_hold $::env(SHIFT_HOLD_MARGIN)
 repair_scan_chains $build_dir/scan_chains.txt
 
 # DETAILED PLACEMENT
