@@ -163,9 +163,10 @@ Test
 * scan_en changes only while scan_clk is low.
 * In a capture window the controller selected by test_domain gives exactly
   two functional pulses after scan_en falls. 2'b11 and 2'b00 select none.
-* The 16 scan chains run from scan_in[i] to scan_out[i], and the flow writes
-  their order to ``scan_chains.txt``. In runs/007 and runs/010 they hold 7,503 flops,
-  469 on each chain but chain 8 (468). Chain 13 passes from core_clk to
+* The 16 scan chains run from scan_in[i] to scan_out[i]. Placement stitches
+  them by location, the tree stage puts each domain's run of a chain in
+  leaf order, and the flow writes the final order to ``scan_chains.txt``.
+  They hold 7,503 flops, 469 on each chain but chain 8 (468). Chain 13 passes from core_clk to
   smp_clk flops and chain 14 from smp_clk to hclk flops, each through one
   lockup latch. The flops have only an inverted output, so a chain's
   polarity follows from its flop and inverter count, which

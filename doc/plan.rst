@@ -675,6 +675,40 @@ register and macro clock pin, at the slow corner, and must not exceed 350 ps
 on core_clk and smp_clk. Skew within each domain must not exceed 80 ps at the
 slow and fast corners.
 
+Hold repair
+-----------
+
+Hold is repaired five times: by the tree stage in func mode, by the shift
+stage, and by the route stage on its global route in func, shift and capture
+mode. Each repair times its new nets on placement parasitics and works to
+10 ps past zero at the fast corner, with the delay cells HB1xp67 to HB4xp67
+allowed for hold alone. The route stage's repairs are the last, so their
+margin covers the step from that estimate to the extraction. On run 010's
+7,487 scan links the extraction read hold more than 7.5 ps below the
+estimate on 1% of them and more than 10 ps below on 22 (runs/011). The eco
+stage then takes a cell of each path under 10 ps on the extraction to a
+slower Vt where setup allows.
+
+The scan flops' SI hold arc has no condition in the Liberty, so a mode with
+scan_en held at 0 still times the scan links. The func repairs therefore set
+a hold false path to every SI pin for their own session, after checking that
+case analysis holds each SE pin at 0 (the flow stops if one is not). The
+links are repaired in shift mode on the same trees. The sign-off constraints
+carry no such exception, and sign-off times the links in every mode. Capture
+mode keeps the links in its own repair, since its scan_in input delays count
+from the hclk registers on scan_clk: left out, the link from scan_in[15] to
+its first flop read -18.8 ps at global route (runs/013, first attempt).
+
+The chains are stitched by location at placement, before the tree exists.
+Once the tree is built, each run of a chain within one domain is put in leaf
+order, nearest flop first, keeping its first and last flop, so that most
+links join two flops of one leaf. Within a leaf the derates open about 27 ps
+between launch and capture at FF, and pessimism removal gives almost all of
+it back; on run 010, no link within a leaf had less than 14.1 ps of hold
+without buffers, while 449 links across leaves were below zero (runs/011).
+On run 010's placement the order left 709 of 7,505 links across leaves,
+against 4,596 (runs/012).
+
 RTL freeze
 ----------
 

@@ -63,11 +63,11 @@ proc repair_mode_timing {congestion_report} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
   est::set_parasitics_src placement
-  if {$mode ne "shift"} {
+  if {$mode eq "func"} {
     set scan_inputs [hold_scan_inputs_apart]
   }
   repair_hold $::env(ROUTE_HOLD_MARGIN)
-  if {$mode ne "shift"} {
+  if {$mode eq "func"} {
     unset_path_exceptions -hold -to $scan_inputs
   }
   repair_scan_chains $build_dir/scan_chains.txt

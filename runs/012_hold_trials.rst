@@ -10,8 +10,9 @@ folder as ``scan_chains_placed.txt``), through the tree and shift stages::
 
 Both trials carry the same three changes:
 
-* The func repair at the tree stage (and the func and capture repairs at the
-  route stage) leaves the scan inputs to the shift mode. Before the repair,
+* The func repair at the tree stage (and the route stage's func and capture
+  repairs; runs/013 gives why capture was taken back out) leaves the scan
+  inputs to the shift mode. Before the repair,
   the flow checks that case analysis holds every SDFH's SE at 0 and stops if
   one is not, then sets a hold false path to the 7,503 SI pins in that
   session only. The sign-off constraints are unchanged, so sign-off still

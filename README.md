@@ -142,10 +142,11 @@ scratch disk.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, and the flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make eco` | the tree, route and eco stages: a buffer beside the hclk port and clock pin moves on the routed database (none at present; the tree stage makes its own) with their detailed route, extraction, and Vt swaps for setup, hold and slew in each mode (the finish starts from it) |
+| `make eco` | the tree, route and eco stages: port buffers and clock pin moves on the routed database (none at present; the tree stage makes its own) with their detailed route, extraction, and Vt swaps for setup, hold and slew in each mode (the finish starts from it) |
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks, the target check and the abstract check, each with its failing-input demonstration |
 | `make power-report` | power of the final layout at TT and SS by clock domain and for the macros, with the workload's activity |
 | `make layout-picture` | the picture above, from the final layout |
+| `make hold-census` | hold buffers of the final layout by stage and endpoint, and the scan links' hold with and without them |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist and an SDC per mode in `build/oeq/handoff/` |
 | `make check-targets`, `make check-abstract` | the targets that sign-off does not measure, and the abstract against the layout |
 | `make bench-extra` | twelve bench runs outside CI: DR2 cases, the remaining coefficient sets, late resets, cut sets and reset sweeps |
