@@ -126,6 +126,14 @@ ECO_CLOCK_MOVES =
 # places the hclk port buffer and mux beside the port now.
 ECO_PORT_BUFFERS     =
 ECO_PORT_BUFFER_CELL = $(CTS_ROOT_DRIVER)
+# Input pins that get a delay cell ahead of them on the routed database, where
+# no Vt swap can mend hold, and its cell:
+# - u_band_extractor.u_mixer.product_sum_q[4]/SI, the first flop of chain 3.
+#   Its link from scan_in[3] runs through the port buffer input9180 over a long
+#   wire, and sign-off read -2.9 ps at FF in shift mode after the eco had taken
+#   that buffer to RVT, the slowest flavour (runs/013, first pass).
+ECO_HOLD_PINS = u_band_extractor.u_mixer.product_sum_q[4]/SI
+ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
 # Nets on the cells beside a pin that the router finds without access are
 # routed again with that pin's nets; a port buffer keeps this clearance to every cell.
 ECO_NEIGHBOUR_HALO = 0.2
@@ -134,7 +142,7 @@ ECO_NEIGHBOUR_HALO = 0.2
 ECO_SETUP_MARGIN   = 10
 ECO_HOLD_MARGIN    = 10
 ECO_VT_PASSES      = 20
-eco_SETTINGS    = BACKEND_THREADS ECO_CLOCK_MOVES ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_NEIGHBOUR_HALO SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER \
+eco_SETTINGS    = BACKEND_THREADS ECO_CLOCK_MOVES ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_PINS ECO_HOLD_CELL ECO_NEIGHBOUR_HALO SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER \
                   ROUTE_END_ITERATION ROUTE_DRC_ROUNDS
 eco_vt_SETTINGS = BACKEND_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_PASSES SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER
 

@@ -6,12 +6,13 @@ source $::env(FLOW_DIR)/port_buffers.tcl
 
 # The stage runs as a chain of sessions, since a session reads one mode only.
 # ECO_STEP names the session: clock (buffers at clock ports, clock pins moved to
-# other tree drivers, and their nets routed again globally), route (detailed
-# route and extraction), vt (setup, hold and slew in ECO_MODE by Vt swaps on the
-# extraction) and report (timing of ECO_MODE on the extraction). The only cells
-# that the stage adds are the port buffers, each in a gap clear of its
-# neighbours (flow/port_buffers.tcl); it changes no cell's footprint: a Vt swap
-# keeps the cell's layout, so the wires and the pins' access stay as they are.
+# other tree drivers, hold delay cells at named pins, and their nets routed
+# again globally), route (detailed route and extraction), vt (setup, hold and
+# slew in ECO_MODE by Vt swaps on the extraction) and report (timing of ECO_MODE
+# on the extraction). The only cells that the stage adds are the port buffers
+# and the hold delay cells, each in a gap clear of its neighbours
+# (flow/port_buffers.tcl); it changes no cell's footprint: a Vt swap keeps the
+# cell's layout, so the wires and the pins' access stay as they are.
 set build_dir $::env(BUILD_DIR)
 set step $::env(ECO_STEP)
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
@@ -20,6 +21,16 @@ set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATT
 
 read_db $input
 set ::clock_tree_built 1
+
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the SDC is read. Read before the extraction, the choice moved
+# scan_in[3]'s hold by 3.4 ps against sign-off's (runs/013), so the sessions on
+# the eco's extraction read it first, as sign-off does.
+if {$step in {vt report}} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco.spef
+  }
+}
 read_mode_constraints $mode
 set_flow_dont_use
 set_flow_parasitics
@@ -78,11 +89,12 @@ switch $step {
       read_spef -corner $corner $build_dir/5_2_route.spef
     }
     write_clock_report $build_dir/5_eco_before_clock.rpt
-    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0} {
-      puts "eco: no clock pin moves or port buffers, the routed database goes on as it is"
+    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0 && [llength $::env(ECO_HOLD_PINS)] == 0} {
+      puts "eco: no clock pin moves, port buffers or hold delay cells, the routed database goes on as it is"
     } else {
       global_route -start_incremental
       set nets [buffer_clock_ports $::env(ECO_PORT_BUFFERS) $::env(ECO_PORT_BUFFER_CELL)]
+      lappend nets {*}[delay_hold_pins $::env(ECO_HOLD_PINS) $::env(ECO_HOLD_CELL)]
       if {[llength $::env(ECO_CLOCK_MOVES)] > 0} {
         lappend nets {*}[move_clock_pins $::env(ECO_CLOCK_MOVES)]
       }
@@ -91,7 +103,7 @@ switch $step {
           odb::dbWire_destroy [$net getWire]
         }
       }
-      puts "eco: [llength $nets] clock nets unrouted"
+      puts "eco: [llength $nets] nets unrouted"
       global_route -end_incremental -congestion_report_file $build_dir/5_eco_congestion.rpt
     }
     write_db $build_dir/5_3_eco_clock.odb
@@ -103,8 +115,8 @@ switch $step {
     # Without clock pin moves or port buffers no net has changed since the route
     # stage, whose detailed route is kept: the router would sweep the whole die
     # again (about an hour on 6 threads for run 007) to find nothing to do.
-    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0} {
-      puts "eco: no clock pin moves or port buffers, detailed routing left out"
+    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0 && [llength $::env(ECO_HOLD_PINS)] == 0} {
+      puts "eco: no clock pin moves, port buffers or hold delay cells, detailed routing left out"
     } else {
 
       # DETAILED ROUTE
@@ -167,9 +179,6 @@ switch $step {
 
   vt {
     source $::env(FLOW_DIR)/vt_swap.tcl
-    foreach corner {slow fast} {
-      read_spef -corner $corner $build_dir/5_3_eco.spef
-    }
     write_mode_report $build_dir/5_eco_before_vt_$mode
     vt_repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) $::env(ECO_VT_PASSES)
     # After the hold swaps, which take cells to slower flavours.
@@ -179,9 +188,6 @@ switch $step {
   }
 
   report {
-    foreach corner {slow fast} {
-      read_spef -corner $corner $build_dir/5_3_eco.spef
-    }
     write_clock_report $build_dir/5_eco_${mode}_clock.rpt
     write_mode_report $build_dir/5_eco_$mode
   }

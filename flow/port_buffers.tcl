@@ -116,3 +116,51 @@ proc buffer_clock_ports {ports master_name} {
   }
   return $changed
 }
+
+# HOLD DELAY CELLS ON THE ROUTED DATABASE
+# A named input pin gets a delay cell ahead of it, in the nearest gap clear of
+# its neighbours as for the port buffers. For a miss that no Vt swap can mend
+# (ECO_HOLD_PINS, whose reasons flow/backend.mk gives). Returns the nets that
+# changed, whose wires are removed.
+proc delay_hold_pins {pins master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "hold pins: no cell $master_name"
+  }
+  set halo [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_HALO)]
+  set changed {}
+  set index 0
+  foreach pin $pins {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+      error "hold pins: no cell for $pin"
+    }
+    set iterm [$inst findITerm [file tail $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "hold pins: $pin is not a connected pin"
+    }
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] found x y
+    lassign [nearest_gap $block [$master getWidth] $x $y $halo [ord::microns_to_dbu 10]] distance gap_x gap_y orient
+
+    set name u_hold_delay_$index
+    set cell [odb::dbInst_create $block $master $name]
+    $cell setOrient $orient
+    $cell setLocation $gap_x $gap_y
+    $cell setPlacementStatus FIRM
+    set delayed [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $delayed
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $delayed
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend changed $net $delayed
+    puts [format "hold pins: %s (%s) at (%.3f, %.3f) um, %.3f um from %s" $name $master_name \
+      [ord::dbu_to_microns $gap_x] [ord::dbu_to_microns $gap_y] [ord::dbu_to_microns $distance] $pin]
+    incr index
+  }
+  return $changed
+}

@@ -1,0 +1,77 @@
+Run 013: release 1.1, a clean make signoff with the hold repair at its causes
+============================================================================
+
+First attempt, stopped at global route
+--------------------------------------
+
+A clean clone at 99c9171 (runs/012's changes, with the route stage's func
+and capture repairs both leaving the scan inputs to shift mode) ran
+``make -j4 signoff SIGNOFF_FLAGS=--record`` from an empty build folder. Its
+tree and shift stages matched trial B of runs/012 exactly (1,172 and 586
+hold buffers, 709 links across leaves), and global route had no overflowing
+gcell. After the route stage's capture repair, capture mode still read
+-18.8 ps at FF on one endpoint::
+
+   Startpoint: scan_in[15] (input port clocked by scan_clk)
+   Endpoint: u_register_file.pivot_threshold[0] (SI)
+   input external delay   174.6   (reference u_ahb_slave.held_address[10]/CLK)
+   data arrival           196.9
+   data required          215.7   (capture clock 201.8, uncertainty 8.0, hold time 5.9)
+   slack                  -18.8
+
+In capture mode the hclk registers run on scan_clk and the scan_in ports'
+input delays count from them, while in shift mode the same link met its
+margin. The capture repair had left the pin to shift mode, and sign-off times
+it in capture mode, so the run was stopped there (07:13) and e0d45d8 keeps
+the scan inputs in the capture repair. The route stage's capture step, run
+again by hand on the stopped run's ``5_2_global_shift.odb`` with e0d45d8's
+script, repaired it with 43 hold buffers (the stopped run: 42) and left
+capture at +10.4 ps (scan_clk), +10.1 ps (core_clk) and +10.2 ps (smp_clk)
+at FF.
+
+The run of record
+-----------------
+
+A clean clone at e0d45d8, with an empty build folder, ran
+``make -j4 signoff SIGNOFF_FLAGS=--record`` once, from 07:13, with no
+interruption. Its stage times on 14 threads: synthesis 144 s, placement
+894 s, tree 901 s, shift 252 s, global route and func repair 1,393 s,
+detailed route 3,481 s (15,484 markers after the first iteration, none at
+the end), eco 1,317 s in all with no detailed route, finish and GDS 312 s.
+Once the flow had finished, ``make layout-picture``, ``make power-report``
+and ``make hold-census THREADS=2`` ran in the same build folder beside the
+sign-off. Sign-off's figures are in ``runs/signoff.csv``.
+
+Hold buffers of the final database (``make hold-census``)::
+
+   stage           scan SI functional D  macro input  output port        other    total
+   tree                  0           47           73            0         1052     1172
+   shift               275          116            0            0          195      586
+   route_func            0            2            0            0           23       25
+   route_shift          24            0            0            0            5       29
+   route_capture         0            0            0            0           43       43
+   all                 299          165           73            0         1318     1855
+
+Run 010 had 14,366. Of the 7,505 scan links, 6,778 now join flops of one
+leaf, and 6,712 of those need no buffer: the least hold among them is
+10.7 ps once extracted. Of the 709 links across leaves, 312 carry buffers.
+The extraction read the links' hold at most 4.4 ps below the placement
+estimate on 99% of them, and more than 10 ps below on 19 in shift mode and
+12 in func mode.
+
+Hold on the extraction before and after the eco stage's Vt swaps, FF,
+worst of each mode::
+
+                       route stage   after the eco
+   func      core_clk     +2.5 ps       +2.5 ps
+   shift     scan_clk     -3.0 ps       +1.1 ps
+   capture   scan_clk     +9.6 ps       +9.6 ps
+
+The shift miss was the link from scan_in[3] through its port buffer
+(input9180, BUFx2 LVT) to ``u_band_extractor.u_mixer.product_sum_q[4]``: a
+long wire from the port, with 20.8 ps of wire delay and 77.7 ps of slew at
+the SI pin once extracted. The eco took the port buffer to RVT (+4.1 ps).
+Port links are the links that the estimate misjudges most: run 010's worst
+was also a port link (-39.0 ps from estimate to extraction, runs/011). The
+route stage's 10 ps margin did not cover this one, and the final hold in
+shift mode rests on that one swap.

@@ -80,9 +80,20 @@ What changed since runs/004, with the run that showed it:
   notch's edges, save the ports' own layer, so that no guide runs along an
   edge: no marker after 11 iterations (runs/010; runs 008 and 009 each
   stopped on markers there).
-* The eco stage puts a buffer beside the hclk port (its mux stood 74 um
-  away, 78.7 ps at its input) and takes a slew-missing net's driver to a
-  faster Vt (runs/010).
+* The eco stage takes a slew-missing net's driver to a faster Vt
+  (runs/010). The hclk port buffer that run 010 put in at the eco stage (its
+  mux stood 74 um away, 78.7 ps at its input) is placed at the tree stage
+  since release 1.1, with the hclk mux beside it, so the eco stage routes
+  nothing (runs/013).
+* Hold repair at its causes (release 1.1; runs/011 to runs/013). The func
+  repairs leave the scan inputs to the shift mode, once case analysis shows
+  every SE pin at 0, since the Liberty's SI hold arc has no condition. The
+  tree stage puts each chain's runs in leaf order (links across leaves 4,596
+  to 709). Every hold repair works to 10 ps, which run 010's spread from
+  estimate to extraction supports, with the delay cells HB1xp67 to HB4xp67
+  allowed for hold alone.
+* The layout picture has a legend of the units in the notch and each
+  macro's name inside its box (release 1.1).
 
 ## Targets
 
