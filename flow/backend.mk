@@ -134,6 +134,26 @@ ECO_PORT_BUFFER_CELL = $(CTS_ROOT_DRIVER)
 #   that buffer to RVT, the slowest flavour (runs/013, first pass).
 ECO_HOLD_PINS = u_band_extractor.u_mixer.product_sum_q[4]/SI
 ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
+# Clock pins that leave their leaf for a new buffer, as pairs of pin and present
+# leaf driver, and the buffer's cell (the smp_clk tree's leaf buffer):
+# - clkbuf_leaf_4_smp_clock_regs drives 33 pins from y = 79 to 98 um: both
+#   FIFOs' write-side flops and SRAM clocks. Its far end, u_fifo_ref's eleven
+#   write-side flops 8 to 11 um below it, read up to 75.2 ps at SS (four pins
+#   over the SDC's 75 ps) and 62.0 ps at TT (13 pins over 60 ps) in run 013's
+#   first pass; run 010 read 72.8 ps there.
+ECO_LEAF_SPLITS = \
+  u_fifo_ref.write_binary[4]/CLK                   clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.write_binary[5]/CLK                   clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.write_binary[6]/CLK                   clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.write_gray[3]/CLK                     clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.write_gray[4]/CLK                     clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.write_gray[5]/CLK                     clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.write_gray[6]/CLK                     clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.u_read_pointer_sync.first_stage[5]/CLK clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.u_read_pointer_sync.first_stage[6]/CLK clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.u_read_pointer_sync.data_out[5]/CLK  clkbuf_leaf_4_smp_clock_regs \
+  u_fifo_ref.u_read_pointer_sync.data_out[6]/CLK  clkbuf_leaf_4_smp_clock_regs
+ECO_LEAF_SPLIT_CELL = BUFx16f_ASAP7_75t_SL
 # Nets on the cells beside a pin that the router finds without access are
 # routed again with that pin's nets; a port buffer keeps this clearance to every cell.
 ECO_NEIGHBOUR_HALO = 0.2
@@ -142,7 +162,7 @@ ECO_NEIGHBOUR_HALO = 0.2
 ECO_SETUP_MARGIN   = 10
 ECO_HOLD_MARGIN    = 10
 ECO_VT_PASSES      = 20
-eco_SETTINGS    = BACKEND_THREADS ECO_CLOCK_MOVES ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_PINS ECO_HOLD_CELL ECO_NEIGHBOUR_HALO SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER \
+eco_SETTINGS    = BACKEND_THREADS ECO_CLOCK_MOVES ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_PINS ECO_HOLD_CELL ECO_LEAF_SPLITS ECO_LEAF_SPLIT_CELL ECO_NEIGHBOUR_HALO SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER \
                   ROUTE_END_ITERATION ROUTE_DRC_ROUNDS
 eco_vt_SETTINGS = BACKEND_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_PASSES SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER
 

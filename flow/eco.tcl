@@ -6,11 +6,11 @@ source $::env(FLOW_DIR)/port_buffers.tcl
 
 # The stage runs as a chain of sessions, since a session reads one mode only.
 # ECO_STEP names the session: clock (buffers at clock ports, clock pins moved to
-# other tree drivers, hold delay cells at named pins, and their nets routed
+# other tree drivers, hold delay cells at named pins, leaf splits, and their nets routed
 # again globally), route (detailed route and extraction), vt (setup, hold and
 # slew in ECO_MODE by Vt swaps on the extraction) and report (timing of ECO_MODE
-# on the extraction). The only cells that the stage adds are the port buffers
-# and the hold delay cells, each in a gap clear of its neighbours
+# on the extraction). The only cells that the stage adds are the port buffers,
+# the hold delay cells and the split leaves' buffers, each in a gap clear of its neighbours
 # (flow/port_buffers.tcl); it changes no cell's footprint: a Vt swap keeps the
 # cell's layout, so the wires and the pins' access stay as they are.
 set build_dir $::env(BUILD_DIR)
@@ -89,12 +89,13 @@ switch $step {
       read_spef -corner $corner $build_dir/5_2_route.spef
     }
     write_clock_report $build_dir/5_eco_before_clock.rpt
-    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0 && [llength $::env(ECO_HOLD_PINS)] == 0} {
+    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0 && [llength $::env(ECO_HOLD_PINS)] == 0 && [llength $::env(ECO_LEAF_SPLITS)] == 0} {
       puts "eco: no clock pin moves, port buffers or hold delay cells, the routed database goes on as it is"
     } else {
       global_route -start_incremental
       set nets [buffer_clock_ports $::env(ECO_PORT_BUFFERS) $::env(ECO_PORT_BUFFER_CELL)]
       lappend nets {*}[delay_hold_pins $::env(ECO_HOLD_PINS) $::env(ECO_HOLD_CELL)]
+      lappend nets {*}[split_leaves $::env(ECO_LEAF_SPLITS) $::env(ECO_LEAF_SPLIT_CELL)]
       if {[llength $::env(ECO_CLOCK_MOVES)] > 0} {
         lappend nets {*}[move_clock_pins $::env(ECO_CLOCK_MOVES)]
       }
@@ -115,7 +116,7 @@ switch $step {
     # Without clock pin moves or port buffers no net has changed since the route
     # stage, whose detailed route is kept: the router would sweep the whole die
     # again (about an hour on 6 threads for run 007) to find nothing to do.
-    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0 && [llength $::env(ECO_HOLD_PINS)] == 0} {
+    if {[llength $::env(ECO_CLOCK_MOVES)] == 0 && [llength $::env(ECO_PORT_BUFFERS)] == 0 && [llength $::env(ECO_HOLD_PINS)] == 0 && [llength $::env(ECO_LEAF_SPLITS)] == 0} {
       puts "eco: no clock pin moves, port buffers or hold delay cells, detailed routing left out"
     } else {
 

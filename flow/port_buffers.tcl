@@ -164,3 +164,73 @@ proc delay_hold_pins {pins master_name} {
   }
   return $changed
 }
+
+# LEAF SPLITS ON THE ROUTED DATABASE
+# Named clock pins leave their leaf for a new buffer of the given cell, fed from
+# the leaf's own input net and placed in the nearest gap to their centroid, so
+# that the leaf's far sinks get a short net of their own (ECO_LEAF_SPLITS, pairs
+# of pin and present leaf driver, whose reasons flow/backend.mk gives). A pin
+# not on its named leaf stops the stage. Returns the nets that changed.
+proc split_leaves {pairs master_name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "leaf splits: no cell $master_name"
+  }
+  set halo [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_HALO)]
+  set groups [dict create]
+  foreach {pin leaf} $pairs {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin]]]
+    if {$inst eq "NULL"} {
+      error "leaf splits: no cell for $pin"
+    }
+    set iterm [$inst findITerm [file tail $pin]]
+    set driver [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "NULL" : [[$iterm getNet] getFirstOutput]}]
+    if {$driver eq "NULL" || [[$driver getInst] getName] ne $leaf} {
+      error "leaf splits: $pin is not on $leaf"
+    }
+    dict lappend groups $leaf $iterm
+  }
+
+  set changed {}
+  set index 0
+  dict for {leaf iterms} $groups {
+    set leaf_inst [$block findInst $leaf]
+    set leaf_net [[$leaf_inst findITerm Y] getNet]
+    set input_net [[$leaf_inst findITerm A] getNet]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    lassign [nearest_gap $block [$master getWidth] $x $y $halo [ord::microns_to_dbu 10]] distance gap_x gap_y orient
+
+    set name u_leaf_split_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setOrient $orient
+    $buffer setLocation $gap_x $gap_y
+    $buffer setPlacementStatus FIRM
+    set split_net [odb::dbNet_create $block ${name}_net]
+    $split_net setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $split_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    foreach net [list $input_net $leaf_net] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    lappend changed $input_net $leaf_net $split_net
+    puts [format "leaf splits: %s at (%.3f, %.3f) um takes %d pins from %s" $name \
+      [ord::dbu_to_microns $gap_x] [ord::dbu_to_microns $gap_y] [llength $iterms] $leaf]
+    incr index
+  }
+  return $changed
+}
