@@ -75,3 +75,45 @@ Port links are the links that the estimate misjudges most: run 010's worst
 was also a port link (-39.0 ps from estimate to extraction, runs/011). The
 route stage's 10 ps margin did not cover this one, and the final hold in
 shift mode rests on that one swap.
+
+First pass: sign-off
+--------------------
+
+``make signoff`` ended with status 1. Sign-off read::
+
+   SIGNOFF FAIL oeq (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail hold/shift/FF: -0.002896 ns (at least 0), scan_in[3] to u_band_extractor.u_mixer.product_sum_q[4]/SI; 1 of 16362 endpoints miss
+   fail slew/func/TT: 61.953 ps (at most 60), u_fifo_ref.write_gray[3]/CLK; 13 of 7531 pins over (and in shift and capture)
+
+and the project's target check failed the clock-path slew at SS (75.2 ps at
+the same pin, four pins over the SDC's 75 ps) and the sink slew at TT. Every
+other check passed: setup +31.6 ps (run 010: +25.7 ps), 0 router markers,
+drc, lvs, IR drop, the netlist checks and the abstract check.
+
+* The hold miss. The eco had judged the link at +1.1 ps after its swap.
+  The port budgets count from the register nearest the mean clock arrival,
+  which ``at_mean_arrival`` picks when the SDC is read, and the eco's sessions
+  read the SDC before the extraction. Read after it, as sign-off reads it,
+  the same link gives -2.2 ps on ``6_final.odb`` (sign-off: -2.9 ps), since
+  the reference register changes. No Vt swap is left on the link: its only
+  cell, the port buffer, is already RVT.
+* The clock slew. ``clkbuf_leaf_4_smp_clock_regs`` (BUFx16f SLVT, from the
+  tree builder) drives 33 pins from y = 79 to 98 um, both FIFOs' write-side
+  flops and SRAM clocks, and u_fifo_ref's eleven write-side flops at its far
+  end read 68.1 to 75.2 ps at SS. Run 010 read 72.8 ps at the same pin, on
+  the same tree with other routing around it.
+
+Second pass
+-----------
+
+Two commits change the eco stage only: 0347f4d reads the extraction before
+the SDC in the eco's timing sessions and puts an HB4xp67 RVT ahead of
+``product_sum_q[4]/SI`` (``ECO_HOLD_PINS``), and 0b1c8d5 gives the eleven
+flops a BUFx16f SLVT of their own, fed from the leaf's input net
+(``ECO_LEAF_SPLITS``). A check of the eco's first step on the first pass's
+routed database placed the delay cell 0.7 um from its pin and the new leaf
+buffer at (11.3, 84.0) um, and left five nets to route. The same clone was
+brought to 0b1c8d5 with ``git pull``, and ``make -j4 signoff
+SIGNOFF_FLAGS=--record`` started again at 10:45; every stage before the eco
+was up to date by its content hash. So the run of record spans two commits,
+e0d45d8 up to the route stage and 0b1c8d5 from the eco stage on.
