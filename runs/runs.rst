@@ -166,3 +166,23 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers (route stage after 11 iterations; eco route after 4); drc and lvs pass
      - 8,995 (standard cells, sign-off)
      - 010_clean_signoff.rst
+   * - 011
+     - 99c9171 (``make hold-census`` on run 010's build folder)
+     - diagnosis only: hold buffers by stage and endpoint, scan links with and without them
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 011_hold_buffer_diagnosis.rst
+   * - 012
+     - working tree before 99c9171 (A), 99c9171's flow (B), from run 010's placement
+     - shift stage (two trials): 4,168 (A) and 1,758 (B) hold buffers, against run 010's 14,036
+     - +30.0 (func, tree stage, placement estimates)
+     - 0
+     - +10.0 (FF, func repair's view, scan inputs apart)
+     - 
+     - 
+     - 
+     - 012_hold_trials.rst

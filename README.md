@@ -10,36 +10,44 @@ SRAM macros, with an L-shaped outline around the actuator's notch.
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: release 1.0. SIGNOFF PASS, and every target of the project's own
-check met, on run 010, a clean-checkout `make -j4 signoff` (runs/010). The
-block is one flat level, so SIGNOFF PASS holds at every level; sign-off's
-levels item does not apply (no hardened sub-block).** The RTL is frozen (doc/plan.rst, RTL freeze),
-and the outline is the one declared at freeze. Run 010 began from a clean
-clone at commit 377e13e and was brought forward twice in the eco stage with
-`git pull`, each time with `make -j4 signoff` started again in the same clone,
-every unchanged stage being up to date by its content hash: at feace99 (Vt
-swaps for five slew misses) and at 611d969 (a buffer at the hclk port). The
-figures below are those of pass 3, at 611d969; later commits change only
-documents, run records, the layout picture and `signoff/pending`, whose one
-row (clock-path slew) run 010 met and which is now empty. Sign-off reads:
+**Status: release 1.0 is the signed-off release. SIGNOFF PASS, and every
+target of the project's own check met, on run 010, a clean-checkout
+`make -j4 signoff` (runs/010). Release 1.1 (area and power recovery, run
+013) is not yet signed off.** The block is one flat level, so sign-off's
+levels item does not apply (no hardened sub-block). The RTL is frozen
+(doc/plan.rst, RTL freeze), and the outline is the one declared at freeze.
+
+Release 1.0's run began from a clean clone at commit 377e13e and was brought
+forward twice in the eco stage with `git pull`, each time with
+`make -j4 signoff` started again in the same clone: at feace99 and at
+611d969. Its code is that of 611d969, and d51d807 is its last commit (later
+commits up to it change only documents). To rebuild it, check out d51d807 in
+a clean clone, link `build/` to an empty folder and run
+`make -j4 signoff`. Its sign-off read:
 
 ```
 SIGNOFF PASS oeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-in every mode at both corners (setup +25.7 ps, hold +10.6 ps, 0 router
-markers, drc and lvs pass; runs/signoff.csv). The project's target check
-passes every item: clock-path slew 72.8 ps at SS against the SDC's 75 ps,
-insertion 340.9 ps on core_clk and 234.5 ps on smp_clk, skew within 47 ps
-in each domain, sink slew at TT 59.3 ps, SLVT 8.4%. The netlist checks
-(controller with and without SDF, X, scan shift), the abstract check and
-every demonstration pass or reject as they must, and `make signoff` ends
-with status 0. `signoff/pending` holds no open item. Every timing and power
+Release 1.1 removes most of release 1.0's hold buffers at their causes
+(runs/011 to runs/013): 1,855 hold buffers in the final layout against
+14,366, 55,141 placed cells against 67,697, 8,130 um2 of standard cells
+against 8,995, and setup +31.6 ps against +25.7 ps at SS. Its run of record,
+run 013, is a clean-checkout `make -j4 signoff` at e0d45d8. Its first pass
+gave SIGNOFF FAIL on two items, hold in shift mode at FF (-2.9 ps on the link
+from scan_in[3]) and register clock-pin slew at TT (62.0 ps at the far end of
+one smp_clk leaf), and the project's target check failed the clock-path slew
+at SS (75.2 ps). 0347f4d and 0b1c8d5 mend both in the eco stage, and the
+same clone was brought to 0b1c8d5 and `make -j4 signoff` started again from
+the eco stage; runs/013 gives the outcome. Until a sign-off of release 1.1
+passes, the figures below are release 1.0's; the picture above is run 013's
+first pass. `signoff/pending` lists the open items. Every timing and power
 figure rests on the fake SRAM macros' typical-only views, so each is an
 estimate.
 
-Open, and not a target: `make ci` took 1,536 s at feace99 and 1,370 s at
-9d295a7 (clean clones, empty HOME) against an aim of 20 minutes; placement
+Open, and not a target: `make ci` took 1,536 s at feace99, 1,370 s at
+9d295a7 and 1,429 s at e0d45d8 (clean clones, empty HOME) against an aim of
+20 minutes; placement
 (15 to 17 minutes in CI) is its longest part, and
 trimming it would change the placement that every later stage starts from.
 
