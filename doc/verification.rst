@@ -839,6 +839,11 @@ What is not covered
 Results
 ~~~~~~~
 
+The table gives the runs/010 figures. Release 1.1's run 013 ran the same
+checks as parts of ``make signoff`` on its own netlists: in its first pass
+every check passed, with 16 chains of 7,503 flops, and each demonstration's
+faulty netlist was rejected (runs/013).
+
 .. list-table::
    :header-rows: 1
 
