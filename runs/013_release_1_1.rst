@@ -117,3 +117,43 @@ brought to 0b1c8d5 with ``git pull``, and ``make -j4 signoff
 SIGNOFF_FLAGS=--record`` started again at 10:45; every stage before the eco
 was up to date by its content hash. So the run of record spans two commits,
 e0d45d8 up to the route stage and 0b1c8d5 from the eco stage on.
+
+Second pass: outcome
+--------------------
+
+The eco's first detailed route stopped on DRT-1231 at
+``u_sequencer.shadow_delay0[5]/SE``, a pin that no edit touched, after two
+iterations (129 and 102 markers); the stage unrouted the 21 nets of that
+cell and its neighbours, as it does, and the second attempt ended with no
+marker. The eco stage took 5,018 s in all.
+
+Sign-off::
+
+   SIGNOFF PASS oeq
+
+                                release 1.0 (run 010)   release 1.1 (run 013)
+   setup, SS, func and capture          +25.7 ps              +31.6 ps
+   setup, SS, shift                    +146.7 ps              +53.5 ps
+   hold, FF, func and capture           +17.5 ps               +2.5 ps
+   hold, FF, shift                      +10.6 ps               +2.5 ps
+   clock-path slew, SS / FF        72.8 / 54.5 ps         70.0 / 57.9 ps
+   register clock-pin slew, TT        59.3 ps              57.9 ps
+   insertion, core_clk / smp_clk  340.9 / 234.5 ps       327.0 / 233.3 ps
+   SLVT share                            8.4%                   9.9%
+   IR drop, VDD / VSS             2.08 / 1.82%           2.08 / 1.82%
+   standard cells                      67,697                 55,143
+   standard-cell area             8,995 um2              8,131 um2
+   routed utilization of the L        58.2%                  55.9%
+   power, TT / SS (power-report)  102.43 / 99.91 mW      101.88 / 99.44 mW
+   core_clk power, TT / SS        20.00 / 17.57 mW        19.46 / 17.11 mW
+
+The project's target check passed, and the netlist checks and the abstract
+check ran beside sign-off as parts of ``make signoff``. Power falls by
+0.55 mW at TT, nearly all of it in core_clk's
+group; the macros' 41.18 mW from their views and the
+specification's 40 mW are unchanged. The hold margins at FF are thinner than
+release 1.0's, since every repair now works to 10 ps rather than 25 ps.
+
+Not done: a single uninterrupted ``make signoff`` at 0b1c8d5 or later (about
+3.5 hours); the eco's two fixes are named pins, so a rebuild whose placement or
+tree differ needs them found again.

@@ -186,3 +186,13 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 
      - 
      - 012_hold_trials.rst
+   * - 013
+     - e0d45d8, then 0b1c8d5 from the eco (clean clone, ``make -j4 signoff``); a first attempt at 99c9171 was stopped at global route
+     - sign-off: SIGNOFF PASS, every target met (second pass); 1,855 hold buffers
+     - +31.6 (func and capture, sign-off)
+     - 0
+     - +2.5 (FF, shift, sign-off)
+     - 0 gcells
+     - 0 router markers (route stage; eco route in a second attempt after DRT-1231); drc and lvs pass
+     - 8,131 (standard cells, sign-off)
+     - 013_release_1_1.rst

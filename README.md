@@ -10,40 +10,57 @@ SRAM macros, with an L-shaped outline around the actuator's notch.
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: release 1.0 is the signed-off release. SIGNOFF PASS, and every
-target of the project's own check met, on run 010, a clean-checkout
-`make -j4 signoff` (runs/010). Release 1.1 (area and power recovery, run
-013) is not yet signed off.** The block is one flat level, so sign-off's
-levels item does not apply (no hardened sub-block). The RTL is frozen
-(doc/plan.rst, RTL freeze), and the outline is the one declared at freeze.
+**Status: release 1.1. SIGNOFF PASS, and every target of the project's own
+check met, on run 013 (runs/013). The block is one flat level, so SIGNOFF PASS
+holds at every level; sign-off's levels item does not apply (no hardened
+sub-block).** The RTL is frozen (doc/plan.rst, RTL freeze), and the outline
+is the one declared at freeze.
 
-Release 1.0's run began from a clean clone at commit 377e13e and was brought
-forward twice in the eco stage with `git pull`, each time with
-`make -j4 signoff` started again in the same clone: at feace99 and at
-611d969. Its code is that of 611d969, and d51d807 is its last commit (later
-commits up to it change only documents). To rebuild it, check out d51d807 in
-a clean clone, link `build/` to an empty folder and run
-`make -j4 signoff`. Its sign-off read:
+Release 1.1 recovers area and power by removing most of release 1.0's hold
+buffers at their causes (runs/011 to runs/013). Run 013 began from a clean
+clone at e0d45d8 with an empty build folder. Its first pass through
+`make -j4 signoff` failed sign-off on hold in shift mode (-2.9 ps on the link
+from scan_in[3]) and on register clock-pin slew at TT (62.0 ps at the far end
+of one smp_clk leaf). The same clone was then brought to 0b1c8d5 with
+`git pull` and `make -j4 signoff` started again; every stage before the eco
+was up to date by its content hash, and the eco stage put a delay cell ahead
+of that scan input and gave the leaf's far flops a buffer of their own. The
+figures below are those of the second pass. So release 1.1's run spans two
+commits, e0d45d8 up to the route stage and 0b1c8d5 from the eco stage on; a
+single uninterrupted `make signoff` at 0b1c8d5 or later has not been run.
+Later commits change only documents, run records, the layout picture and
+`signoff/pending`. Sign-off reads:
 
 ```
 SIGNOFF PASS oeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-Release 1.1 removes most of release 1.0's hold buffers at their causes
-(runs/011 to runs/013): 1,855 hold buffers in the final layout against
-14,366, 55,141 placed cells against 67,697, 8,130 um2 of standard cells
-against 8,995, and setup +31.6 ps against +25.7 ps at SS. Its run of record,
-run 013, is a clean-checkout `make -j4 signoff` at e0d45d8. Its first pass
-gave SIGNOFF FAIL on two items, hold in shift mode at FF (-2.9 ps on the link
-from scan_in[3]) and register clock-pin slew at TT (62.0 ps at the far end of
-one smp_clk leaf), and the project's target check failed the clock-path slew
-at SS (75.2 ps). 0347f4d and 0b1c8d5 mend both in the eco stage, and the
-same clone was brought to 0b1c8d5 and `make -j4 signoff` started again from
-the eco stage; runs/013 gives the outcome. Until a sign-off of release 1.1
-passes, the figures below are release 1.0's; the picture above is run 013's
-first pass. `signoff/pending` lists the open items. Every timing and power
-figure rests on the fake SRAM macros' typical-only views, so each is an
-estimate.
+and `make signoff` ends with status 0. `signoff/pending` holds no open item.
+Every timing and power figure rests on the fake SRAM macros' typical-only
+views, so each is an estimate.
+
+Release 1.0 is run 010 (runs/010), whose code is that of 611d969; d51d807 is
+its last commit, since the commits between them change only documents. To
+rebuild it, check out d51d807 in a clean clone, link `build/` to an empty
+folder and run `make -j4 signoff`.
+
+| | release 1.0 (run 010) | release 1.1 (run 013) |
+|---|---|---|
+| standard cells, final | 67,697 | 55,143 |
+| hold buffers, final | 14,366 | 1,855 and one delay cell from the eco |
+| standard-cell area | 8,995 um2 | 8,131 um2 |
+| routed utilization of the L | 58.2% (22,320 of 38,361 um2) | 55.9% (21,455 of 38,361 um2) |
+| wire length | 475,569 um | 426,820 um |
+| power at TT: core_clk, smp_clk, hclk, macros, total | 20.00, 0.98, 0.25, 41.19, 102.43 mW | 19.46, 0.98, 0.25, 41.18, 101.88 mW |
+| power at SS: core_clk, smp_clk, hclk, macros, total | 17.57, 0.87, 0.27, 41.19, 99.91 mW | 17.11, 0.87, 0.27, 41.18, 99.44 mW |
+| setup at SS: func and capture, shift | +25.7 ps, +146.7 ps | +31.6 ps, +53.5 ps |
+| hold at FF: func and capture, shift | +17.5 ps, +10.6 ps | +2.5 ps, +2.5 ps |
+| insertion at SS: core_clk, smp_clk | 340.9, 234.5 ps | 327.0, 233.3 ps |
+| skew SS / FF: core_clk, smp_clk, hclk | 46.9 / 33.9, 28.4 / 21.7, 45.9 / 32.0 ps | 36.7 / 27.9, 30.6 / 25.0, 43.8 / 30.5 ps |
+
+Power is `make power-report`, with the workload's activity; the macros'
+figure is from their typical views, and the total adds the specification's
+40.00 mW for the macros as sign-off does.
 
 Open, and not a target: `make ci` took 1,536 s at feace99, 1,370 s at
 9d295a7 and 1,429 s at e0d45d8 (clean clones, empty HOME) against an aim of
@@ -91,8 +108,10 @@ What changed since runs/004, with the run that showed it:
 * The eco stage takes a slew-missing net's driver to a faster Vt
   (runs/010). The hclk port buffer that run 010 put in at the eco stage (its
   mux stood 74 um away, 78.7 ps at its input) is placed at the tree stage
-  since release 1.1, with the hclk mux beside it, so the eco stage routes
-  nothing (runs/013).
+  since release 1.1, with the hclk mux beside it. In run 013 the eco stage
+  also put a delay cell ahead of one scan input and gave the far end of one
+  smp_clk leaf a buffer of its own, and routed their nets again; its timing
+  sessions read the extraction before the SDC, as sign-off does (runs/013).
 * Hold repair at its causes (release 1.1; runs/011 to runs/013). The func
   repairs leave the scan inputs to the shift mode, once case analysis shows
   every SE pin at 0, since the Liberty's SI hold arc has no condition. The
@@ -107,23 +126,23 @@ What changed since runs/004, with the run that showed it:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/010 |
-| setup, func and capture, SS | 0 ps | +25.7 ps (u_solver.op_b[30] to u_solver.u_fma.add_x[13]) | runs/010, sign-off |
-| setup, shift, SS | 0 ps | +146.7 ps | runs/010, sign-off |
-| hold, every mode, FF | 0 ps | +10.6 ps (shift, scan_in[1] to u_capture_writer.obs_word_first[4]); func and capture +17.5 ps | runs/010, sign-off |
-| insertion delay, core_clk / smp_clk, SS | 350 ps | 340.9 ps / 234.5 ps | runs/010, `make check-targets` |
-| skew per domain, SS / FF | 80 ps | core_clk 46.9 / 33.9, smp_clk 28.4 / 21.7, hclk 45.9 / 32.0 ps | runs/010, `make check-targets` |
-| clock-path slew, SS and FF | 75 ps (SDC) | 72.8 ps at SS (u_fifo_ref.write_gray[3]/CLK), 54.5 ps at FF; 0 of 9,402 clock-tree pins over | runs/010, `make check-targets` |
-| register clock-pin slew, TT | 60 ps | 59.3 ps | runs/010, `make check-targets`; sign-off's clocks item passes |
-| port skew against the mean arrival | sign-off's budget | pass | runs/010, sign-off |
-| SLVT share of cells | 35% | 8.4% | runs/010, `make check-targets` |
-| static IR drop | 2.5% | 2.08% VDD (14.6 mV), 1.82% VSS | runs/010, sign-off |
-| power at TT, workload | none | 102.5 mW (sign-off); by group 102.43 mW at TT and 99.91 mW at SS, core_clk 20.00 / 17.57 mW, macros 41.19 mW from their views plus the specification's 40.00 mW (doc/plan.rst, Power) | runs/010, sign-off and `make power-report` |
-| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 58.2% routed | runs/010, `make check-targets` |
-| standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/010, sign-off |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/010, sign-off |
-| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/010, sign-off |
-| mutants caught, all / control | 85% / 70% | 86.7% / 75% | runs/010, sign-off |
+| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/013 |
+| setup, func and capture, SS | 0 ps | +31.6 ps | runs/013, sign-off |
+| setup, shift, SS | 0 ps | +53.5 ps | runs/013, sign-off |
+| hold, every mode, FF | 0 ps | shift +2.5 ps; func and capture +2.5 ps | runs/013, sign-off |
+| insertion delay, core_clk / smp_clk, SS | 350 ps | 327.0 ps / 233.3 ps | runs/013, `make check-targets` |
+| skew per domain, SS / FF | 80 ps | core_clk 36.7 / 27.9, smp_clk 30.6 / 25.0, hclk 43.8 / 30.5 ps | runs/013, `make check-targets` |
+| clock-path slew, SS and FF | 75 ps (SDC) | 70.0 ps at SS (u_fifo_obs.u_read_pointer_sync.first_stage[1]/CLK), 57.9 ps at FF; 0 of 9,404 clock-tree pins over | runs/013, `make check-targets` |
+| register clock-pin slew, TT | 60 ps | 57.9 ps | runs/013, `make check-targets`; sign-off's clocks item passes |
+| port skew against the mean arrival | sign-off's budget | pass | runs/013, sign-off |
+| SLVT share of cells | 35% | 9.9% | runs/013, `make check-targets` |
+| static IR drop | 2.5% | 2.08% VDD (14.6 mV), 1.82% VSS | runs/013, sign-off |
+| power at TT, workload | none | 102.0 mW (sign-off); 101.88 mW at TT and 99.44 mW at SS by `make power-report` | runs/013 |
+| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.9% routed | runs/013, `make check-targets` |
+| standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/013, sign-off |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/013, sign-off |
+| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/013, sign-off |
+| mutants caught, all / control | 85% / 70% | 86.7% / 75% | runs/013, sign-off |
 
 Every timing and power figure above rests on the fake SRAM macros'
 typical-only views, so each is an estimate. The outline at RTL freeze is a
