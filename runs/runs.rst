@@ -196,3 +196,13 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers (route stage; eco route in a second attempt after DRT-1231); drc and lvs pass
      - 8,131 (standard cells, sign-off)
      - 013_release_1_1.rst
+   * - 014
+     - a1a00ce (clean clone, one uninterrupted ``make -j4 signoff``)
+     - sign-off: SIGNOFF PASS, every target met; 1,855 hold buffers; release 1.1
+     - +31.6 (func and capture, sign-off)
+     - 0
+     - +2.5 (FF, every mode, sign-off)
+     - 0 gcells
+     - 0 router markers (route stage; eco route in a second attempt after DRT-1231); drc and lvs pass
+     - 8,131 (standard cells, sign-off)
+     - 014_release_1_1_clean.rst
