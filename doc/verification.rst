@@ -839,10 +839,9 @@ What is not covered
 Results
 ~~~~~~~
 
-The table gives the runs/010 figures. Release 1.1's run 013 ran the same
-checks as parts of ``make signoff`` on its own netlists: in its first pass
-every check passed, with 16 chains of 7,503 flops, and each demonstration's
-faulty netlist was rejected (runs/013).
+The table gives the figures of runs/014 (release 1.1), where the checks ran as
+parts of ``make signoff`` on that run's netlists; runs/010 (release 1.0) gave
+the same results on its own netlists, with the figures noted.
 
 .. list-table::
    :header-rows: 1
@@ -851,37 +850,39 @@ faulty netlist was rejected (runs/013).
      - netlist
      - result
    * - controller
-     - ``build/oeq/1_synth.v`` of runs/010 (the same as run 006's synthesis)
+     - ``build/oeq/1_synth.v`` of runs/014 (the same file as in runs/013)
      - Pass: two full-width pulses per window from the selected controller
        with scan_en falling at each phase, none in shift, none with
        test_domain 00 or 11, and no runt on the hclk root when test_mode
        changes under reset.
    * - xcheck
-     - ``1_synth.v`` of runs/010
+     - ``1_synth.v`` of runs/014
      - Pass: 1,277 core_clk and 300 hclk cycles with no unknown control
        output, and ID reads 0x4F455131. On runs/004's netlist it failed with
        1,274 errors, because coef_first, coef_last and coef_enable stayed X
        while coef_valid was 0 after the reset, which the RTL now prevents.
    * - scan_shift
-     - ``build/oeq/6_final.v`` of runs/010 and its ``scan_chains.txt``
-     - Pass: 16 chains of 468 and 469 flops, 7,503 flops in all, with the
-       two lockup latches.
+     - ``build/oeq/6_final.v`` of runs/014 and its ``scan_chains.txt``
+     - Pass: 16 chains, fifteen of 469 flops and one of 468, 7,503 flops in
+       all, with the two lockup latches.
    * - controller_ss, controller_ff
-     - ``6_final.v`` of runs/010 with SDF from its ``6_final.odb`` and
-       ``6_final.spef``, the roots' fan-in annotated (68 cells)
+     - ``6_final.v`` of runs/014 with SDF from its ``6_final.odb`` and
+       ``6_final.spef``, the roots' fan-in annotated (63 cells; runs/010: 68)
      - Pass at both corners, with the same windows as the zero-delay run.
-       Port to root in functional mode: core 62.4 ps, smp 64.2 ps, hclk
-       61.1 ps at SS; 36.0, 36.9 and 38.6 ps at FF (runs/007: hclk 57.6
-       and 32.0 ps, before the hclk port buffer). On runs/004's layout a
-       run at SS with the whole SDF annotated (62,837 cells; the macros'
-       pins and paths left out, since their models have no specify block)
-       also passed; it was not repeated on runs/006, runs/007 or runs/010.
+       Port to root in functional mode: core 62.3 ps, smp 64.1 ps, hclk
+       48.3 ps at SS; 36.0, 36.9 and 28.2 ps at FF (runs/010: 62.4, 64.2
+       and 61.1 ps at SS, with the hclk port buffer of its eco stage;
+       runs/007: hclk 57.6 and 32.0 ps, before that buffer). On runs/004's
+       layout a run at SS with the whole SDF annotated (62,837 cells; the
+       macros' pins and paths left out, since their models have no specify
+       block) also passed; it was not repeated on a later layout.
    * - the five demonstrations
      - as above
-     - Each check rejects its faulty netlist (runs/006, runs/007 and runs/010). With delays, the
-       DR5 fault gives 16 errors at SS and 14 at FF (runt high phases on the
-       core root). The scan_shift demonstration first stopped in its
-       mutator on runs/006, since a hold buffer now sits on the link that it
-       bypasses; the mutator follows buffers and inverters since then, and
-       the check rejects the result (chain 0 traces 468 of 469 flops, 131
+     - Each check rejects its faulty netlist (runs/006, runs/007, runs/010
+       and runs/014). In runs/014 the DR5 fault gives 18 errors without
+       delays, 16 at SS and 14 at FF (runt high phases on the core root).
+       The scan_shift demonstration first stopped in its mutator on
+       runs/006, since a hold buffer now sits on the link that it bypasses;
+       the mutator follows buffers and inverters since then, and the check
+       rejects the result (chain 0 traces 468 of 469 flops, 131
        mismatches).

@@ -10,32 +10,28 @@ SRAM macros, with an L-shaped outline around the actuator's notch.
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: release 1.1. SIGNOFF PASS, and every target of the project's own
-check met, on run 013 (runs/013). The block is one flat level, so SIGNOFF PASS
-holds at every level; sign-off's levels item does not apply (no hardened
-sub-block).** The RTL is frozen (doc/plan.rst, RTL freeze), and the outline
-is the one declared at freeze.
+**Status: release 1.1, at commit a1a00ce. SIGNOFF PASS, and every target of
+the project's own check met, on run 014 (runs/014). The block is one flat
+level, so SIGNOFF PASS holds at every level; sign-off's levels item does not
+apply (no hardened sub-block).** The RTL is frozen (doc/plan.rst, RTL freeze),
+and the outline is the one declared at freeze.
 
 Release 1.1 recovers area and power by removing most of release 1.0's hold
-buffers at their causes (runs/011 to runs/013). Run 013 began from a clean
-clone at e0d45d8 with an empty build folder. Its first pass through
-`make -j4 signoff` failed sign-off on hold in shift mode (-2.9 ps on the link
-from scan_in[3]) and on register clock-pin slew at TT (62.0 ps at the far end
-of one smp_clk leaf). The same clone was then brought to 0b1c8d5 with
-`git pull` and `make -j4 signoff` started again; every stage before the eco
-was up to date by its content hash, and the eco stage put a delay cell ahead
-of that scan input and gave the leaf's far flops a buffer of their own. The
-figures below are those of the second pass. So release 1.1's run spans two
-commits, e0d45d8 up to the route stage and 0b1c8d5 from the eco stage on; a
-single uninterrupted `make signoff` at 0b1c8d5 or later has not been run.
-Later commits change only documents, run records, the layout picture and
-`signoff/pending`. Sign-off reads:
+buffers at their causes (runs/011 to runs/013). Run 014 is its run of record:
+a clean clone at a1a00ce, with an empty build folder, ran
+`make -j4 signoff SIGNOFF_FLAGS=--record` once, uninterrupted, in 4 hours 12
+minutes, and `make` ended with status 0. Its results are those of run 013's
+second pass, which spanned two commits: the same synthesis netlist,
+placement and chain files, the same hold buffers at each repair, the same
+sign-off figures (`runs/signoff.csv`), power report and layout picture
+(runs/014). Commits after a1a00ce change only documents and run records.
+Sign-off reads:
 
 ```
 SIGNOFF PASS oeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-and `make signoff` ends with status 0. `signoff/pending` holds no open item.
+`signoff/pending` holds no open item.
 Every timing and power figure rests on the fake SRAM macros' typical-only
 views, so each is an estimate.
 
@@ -44,7 +40,7 @@ its last commit, since the commits between them change only documents. To
 rebuild it, check out d51d807 in a clean clone, link `build/` to an empty
 folder and run `make -j4 signoff`.
 
-| | release 1.0 (run 010) | release 1.1 (run 013) |
+| | release 1.0 (run 010) | release 1.1 (run 014) |
 |---|---|---|
 | standard cells, final | 67,697 | 55,143 |
 | hold buffers, final | 14,366 | 1,855 and one delay cell from the eco |
@@ -63,8 +59,8 @@ figure is from their typical views, and the total adds the specification's
 40.00 mW for the macros as sign-off does.
 
 Open, and not a target: `make ci` took 1,536 s at feace99, 1,370 s at
-9d295a7 and 1,429 s at e0d45d8 (clean clones, empty HOME) against an aim of
-20 minutes; placement
+9d295a7, 1,429 s at e0d45d8 and 1,268 s at a1a00ce (clean clones, empty
+HOME) against an aim of 20 minutes; placement
 (15 to 17 minutes in CI) is its longest part, and
 trimming it would change the placement that every later stage starts from.
 
@@ -126,23 +122,23 @@ What changed since runs/004, with the run that showed it:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/013 |
-| setup, func and capture, SS | 0 ps | +31.6 ps | runs/013, sign-off |
-| setup, shift, SS | 0 ps | +53.5 ps | runs/013, sign-off |
-| hold, every mode, FF | 0 ps | shift +2.5 ps; func and capture +2.5 ps | runs/013, sign-off |
-| insertion delay, core_clk / smp_clk, SS | 350 ps | 327.0 ps / 233.3 ps | runs/013, `make check-targets` |
-| skew per domain, SS / FF | 80 ps | core_clk 36.7 / 27.9, smp_clk 30.6 / 25.0, hclk 43.8 / 30.5 ps | runs/013, `make check-targets` |
-| clock-path slew, SS and FF | 75 ps (SDC) | 70.0 ps at SS (u_fifo_obs.u_read_pointer_sync.first_stage[1]/CLK), 57.9 ps at FF; 0 of 9,404 clock-tree pins over | runs/013, `make check-targets` |
-| register clock-pin slew, TT | 60 ps | 57.9 ps | runs/013, `make check-targets`; sign-off's clocks item passes |
-| port skew against the mean arrival | sign-off's budget | pass | runs/013, sign-off |
-| SLVT share of cells | 35% | 9.9% | runs/013, `make check-targets` |
-| static IR drop | 2.5% | 2.08% VDD (14.6 mV), 1.82% VSS | runs/013, sign-off |
-| power at TT, workload | none | 102.0 mW (sign-off); 101.88 mW at TT and 99.44 mW at SS by `make power-report` | runs/013 |
-| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.9% routed | runs/013, `make check-targets` |
-| standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/013, sign-off |
-| router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/013, sign-off |
-| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/013, sign-off |
-| mutants caught, all / control | 85% / 70% | 86.7% / 75% | runs/013, sign-off |
+| update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/014 |
+| setup, func and capture, SS | 0 ps | +31.6 ps | runs/014, sign-off |
+| setup, shift, SS | 0 ps | +53.5 ps | runs/014, sign-off |
+| hold, every mode, FF | 0 ps | shift +2.5 ps; func and capture +2.5 ps | runs/014, sign-off |
+| insertion delay, core_clk / smp_clk, SS | 350 ps | 327.0 ps / 233.3 ps | runs/014, `make check-targets` |
+| skew per domain, SS / FF | 80 ps | core_clk 36.7 / 27.9, smp_clk 30.6 / 25.0, hclk 43.8 / 30.5 ps | runs/014, `make check-targets` |
+| clock-path slew, SS and FF | 75 ps (SDC) | 70.0 ps at SS (u_fifo_obs.u_read_pointer_sync.first_stage[1]/CLK), 57.9 ps at FF; 0 of 9,404 clock-tree pins over | runs/014, `make check-targets` |
+| register clock-pin slew, TT | 60 ps | 57.9 ps | runs/014, `make check-targets`; sign-off's clocks item passes |
+| port skew against the mean arrival | sign-off's budget | pass | runs/014, sign-off |
+| SLVT share of cells | 35% | 9.9% | runs/014, `make check-targets` |
+| static IR drop | 2.5% | 2.08% VDD (14.6 mV), 1.82% VSS | runs/014, sign-off |
+| power at TT, workload | none | 102.0 mW (sign-off); 101.88 mW at TT and 99.44 mW at SS by `make power-report` | runs/014 |
+| utilization of the L | 52% at the floorplan | 52.0% at the floorplan, 55.9% routed | runs/014, `make check-targets` |
+| standard cells, LANES = 4 | about 50,000 | 50,070 at synthesis (sign-off's count) | runs/014, sign-off |
+| router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | runs/014, sign-off |
+| testbench coverage, lines and branches | 90% | 99.2% and 98.8% | runs/014, sign-off |
+| mutants caught, all / control | 85% / 70% | 86.7% / 75% | runs/014, sign-off |
 
 Every timing and power figure above rests on the fake SRAM macros'
 typical-only views, so each is an estimate. The outline at RTL freeze is a
