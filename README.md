@@ -64,6 +64,21 @@ HOME) against an aim of 20 minutes; placement
 (15 to 17 minutes in CI) is its longest part, and
 trimming it would change the placement that every later stage starts from.
 
+Weaknesses of release 1.1, none of them a failed check (runs/013, runs/014):
+
+* Hold at FF is +2.5 ps in every mode, against +17.5 ps (func and capture)
+  and +10.6 ps (shift) in release 1.0, since every repair now works to
+  10 ps.
+* Two of the eco stage's fixes name their pins (`ECO_HOLD_PINS`,
+  `ECO_LEAF_SPLITS` in `flow/backend.mk`). Run 014 placed and built the tree
+  exactly as run 013 did, so they applied; any change upstream of the eco
+  needs them found again.
+* The route stage's repair sessions read the SDC before the parasitics, so
+  the port budgets' reference register is chosen on placement estimates;
+  only the eco stage's sessions read the extraction first, as sign-off
+  does. That order is how one scan port link missed hold in run 013's first
+  pass.
+
 What changed since runs/004, with the run that showed it:
 
 * Synthesis keeps the RTL's register names (arrays mapped word by word,
