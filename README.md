@@ -58,11 +58,12 @@ Power is `make power-report`, with the workload's activity; the macros'
 figure is from their typical views, and the total adds the specification's
 40.00 mW for the macros as sign-off does.
 
-Open, and not a target: `make ci` took 1,536 s at feace99, 1,370 s at
-9d295a7, 1,429 s at e0d45d8 and 1,268 s at a1a00ce (clean clones, empty
-HOME) against an aim of 20 minutes; placement
-(15 to 17 minutes in CI) is its longest part, and
-trimming it would change the placement that every later stage starts from.
+Not a target: `make ci` took 1,536 s at feace99, 1,370 s at 9d295a7,
+1,429 s at e0d45d8, 1,268 s at a1a00ce and 1,193 s at 81c0d8b (clean clones,
+empty HOME) against an aim of 20 minutes, so it stands at the aim with the
+machine's load deciding the side; placement (15 to 17 minutes in CI) is its
+longest part, and trimming it would change the placement that every later
+stage starts from.
 
 Weaknesses of release 1.1, none of them a failed check (runs/013, runs/014):
 
