@@ -45,6 +45,13 @@ CTS_GATE_XL_LEAVES      = 4
 CTS_CLOCK_GATE_XL       = ICGx8DC_ASAP7_75t_SL
 CTS_BALANCE_MARGIN      = 10
 CTS_PAD_BUFFER          = BUFx4f_ASAP7_75t_SL
+# Leaves whose worst sink slew at the slow corner, estimated after the tree, is
+# over this bar are halved (ps). On run 014, the extraction read up to 1.061
+# times the tree stage's estimate at the slow corner and 0.877 times it at the
+# typical one, on the 43 sinks estimated over 30 ps. The SDC's 75 ps at SS and
+# the sign-off bar of 60 ps at TT then allow 70.7 and 68.4 ps. Those sinks hung
+# on one leaf alone, so the bar keeps a tenth of 68.4 in hand.
+CTS_LEAF_SLEW           = 61
 CTS_WIRE_LAYER          = M5
 CTS_APPLY_NDR           = none
 # HOLD MARGINS
@@ -60,7 +67,7 @@ ROUTE_HOLD_MARGIN       = 10
 HOLD_MAX_BUFFER_PERCENT = 30
 cts_SETTINGS = BACKEND_THREADS CTS_BUFFERS CTS_ROOT_BUFFER CTS_ROOT_DRIVER CTS_CLOCK_GATE CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_GATE_CLUSTER_SIZE CTS_GATE_CLUSTER_DIAMETER CTS_WIRE_LAYER CTS_APPLY_NDR \
                CTS_CORE_REGIONS CTS_TRUNK_REPEATERS CTS_TRUNK_REACH CTS_REGION_BUFFER CTS_BRANCH_SIZE CTS_BRANCH_BUFFER CTS_LEAF_SIZE CTS_LEAF_SPAN \
-               CTS_LEAF_BUFFER CTS_CLOCK_GATE_LARGE CTS_GATE_XL_LEAVES CTS_CLOCK_GATE_XL CTS_BALANCE_MARGIN CTS_PAD_BUFFER CTS_CLOCK_MOVES \
+               CTS_LEAF_BUFFER CTS_CLOCK_GATE_LARGE CTS_GATE_XL_LEAVES CTS_CLOCK_GATE_XL CTS_BALANCE_MARGIN CTS_PAD_BUFFER CTS_LEAF_SLEW \
                CTS_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS SETUP_SLACK_MARGIN
 
 # SHIFT MODE
@@ -95,75 +102,13 @@ route_SETTINGS = BACKEND_THREADS ROUTE_LAYER_ADJUSTMENT ROUTE_OVERFLOW_LIMIT ROU
                  ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN ROUTE_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT SIGNAL_LAYERS CLOCK_LAYERS \
                  SETUP_SLACK_MARGIN CTS_WIRE_LAYER ROUTE_NOTCH_LAYERS ROUTE_NOTCH_PIN_WINDOW ROUTE_GCELL_SIZE
 
-# CLOCK PIN MOVES
-# Clock pins moved to other tree cells once the core_clk tree is laid out, as
-# triples of pin, present driver and new driver (run 006's tree, moved on its
-# routed database by run 007's eco; runs/006 and runs/007 give the figures):
-# - u_core_clock_leaf_342 sits west of the SRAM u_obs_ram2 and drove three solver
-#   flops east of it, 23 um away, at 359.4 ps and 68.3 ps of slew at TT. The
-#   leaf u_core_clock_leaf_346 beside them drives their neighbours at 304.7 ps.
-# - u_core_clock_leaf_342 and u_core_clock_leaf_343 hung on
-#   u_core_clock_branch_10_0 east of the same SRAM, whose M1 to M4 obstruction
-#   took their feed round the SRAM's south end (about 100 um of wire, 109 ps of
-#   slew at their inputs). u_core_clock_branch_9_0, south of the SRAM and
-#   ungated like the first, reaches them up the channel in about 45 um.
-# A pin not on its present driver stops the stage, so a changed tree cannot take
-# moves meant for another.
-CTS_CLOCK_MOVES = \
-  u_solver.op_b[2]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
-  u_solver.op_a[3]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
-  u_solver.op_a[5]/CLK    u_core_clock_leaf_342    u_core_clock_leaf_346 \
-  u_core_clock_leaf_342/A u_core_clock_branch_10_0 u_core_clock_branch_9_0 \
-  u_core_clock_leaf_343/A u_core_clock_branch_10_0 u_core_clock_branch_9_0
-
 # ECO
-# Clock pins moved on the routed database, as triples like CTS_CLOCK_MOVES. The
-# moves are made at the tree stage now, and with none here the eco keeps the
-# route stage's detailed route.
-ECO_CLOCK_MOVES =
-# Clock ports that get a buffer beside them on the routed database (flow/port_buffers.tcl
-# gives the reason), and its cell, the tree stage's port buffer. The tree stage
-# places the hclk port buffer and mux beside the port now.
-ECO_PORT_BUFFERS     =
-ECO_PORT_BUFFER_CELL = $(CTS_ROOT_DRIVER)
-# Input pins that get a delay cell ahead of them on the routed database, where
-# no Vt swap can mend hold, and its cell:
-# - u_band_extractor.u_mixer.product_sum_q[4]/SI, the first flop of chain 3.
-#   Its link from scan_in[3] runs through the port buffer input9180 over a long
-#   wire, and sign-off read -2.9 ps at FF in shift mode after the eco had taken
-#   that buffer to RVT, the slowest flavour (runs/013, first pass).
-ECO_HOLD_PINS = u_band_extractor.u_mixer.product_sum_q[4]/SI
-ECO_HOLD_CELL = HB4xp67_ASAP7_75t_R
-# Clock pins that leave their leaf for a new buffer, as pairs of pin and present
-# leaf driver, and the buffer's cell (the smp_clk tree's leaf buffer):
-# - clkbuf_leaf_4_smp_clock_regs drives 33 pins from y = 79 to 98 um: both
-#   FIFOs' write-side flops and SRAM clocks. Its far end, u_fifo_ref's eleven
-#   write-side flops 8 to 11 um below it, read up to 75.2 ps at SS (four pins
-#   over the SDC's 75 ps) and 62.0 ps at TT (13 pins over 60 ps) in run 013's
-#   first pass; run 010 read 72.8 ps there.
-ECO_LEAF_SPLITS = \
-  u_fifo_ref.write_binary[4]/CLK                   clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.write_binary[5]/CLK                   clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.write_binary[6]/CLK                   clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.write_gray[3]/CLK                     clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.write_gray[4]/CLK                     clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.write_gray[5]/CLK                     clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.write_gray[6]/CLK                     clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.u_read_pointer_sync.first_stage[5]/CLK clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.u_read_pointer_sync.first_stage[6]/CLK clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.u_read_pointer_sync.data_out[5]/CLK  clkbuf_leaf_4_smp_clock_regs \
-  u_fifo_ref.u_read_pointer_sync.data_out[6]/CLK  clkbuf_leaf_4_smp_clock_regs
-ECO_LEAF_SPLIT_CELL = BUFx16f_ASAP7_75t_SL
-# Nets on the cells beside a pin that the router finds without access are
-# routed again with that pin's nets; a port buffer keeps this clearance to every cell.
-ECO_NEIGHBOUR_HALO = 0.2
-# The eco times on the extraction, whose slack matched sign-off's within 0.1 ps
-# on run 006 (setup +18.0 against +18.0), so its margins cover only rounding.
+# Vt swaps on the route stage's extraction, which need no routing. The eco times
+# on the extraction, whose slack matched sign-off's within 0.1 ps on run 006
+# (setup +18.0 against +18.0), so its margins cover only rounding.
 ECO_SETUP_MARGIN   = 10
 ECO_HOLD_MARGIN    = 10
 ECO_VT_PASSES      = 20
-eco_SETTINGS    = BACKEND_THREADS ECO_CLOCK_MOVES ECO_PORT_BUFFERS ECO_PORT_BUFFER_CELL ECO_HOLD_PINS ECO_HOLD_CELL ECO_LEAF_SPLITS ECO_LEAF_SPLIT_CELL ECO_NEIGHBOUR_HALO SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER \
-                  ROUTE_END_ITERATION ROUTE_DRC_ROUNDS
 eco_vt_SETTINGS = BACKEND_THREADS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_VT_PASSES SIGNAL_LAYERS CLOCK_LAYERS CTS_WIRE_LAYER
 
 # FINISH
@@ -199,14 +144,14 @@ STREAM_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 STREAM_GDS   = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 export PLACE_ODB ROUTED_ODB HANDOFF_DIR
-export $(cts_SETTINGS) $(shift_SETTINGS) $(route_SETTINGS) $(eco_SETTINGS) $(eco_vt_SETTINGS) $(finish_SETTINGS) $(handoff_SETTINGS)
+export $(cts_SETTINGS) $(shift_SETTINGS) $(route_SETTINGS) $(eco_vt_SETTINGS) $(finish_SETTINGS) $(handoff_SETTINGS)
 
 .PHONY: cts shift route eco finish gds handoff final-image
 
 # STAGES
 cts: $(CTS_AFTER)
 	@STAGE_SETTINGS="$(call settings,cts)" $(STAGE) cts $(BUILD_DIR)/5_1_cts.odb \
-	  $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/clock_moves.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl \
+	  $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(FLOW_DIR)/chains.tcl \
 	  $(PLATFORM_TCL) $(CONSTRAINTS) $(PLACE_ODB) \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/cts.tcl
 
@@ -238,49 +183,34 @@ route: shift
 	@ROUTE_STEP=detail ROUTE_INPUT=$(BUILD_DIR)/5_2_global_capture.odb \
 	  $(ROUTE_STAGE) route $(BUILD_DIR)/5_2_route.odb $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_2_global_capture.odb \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl
-	@for mode in shift capture; do \
+	@for mode in func shift capture; do \
 	  ROUTE_STEP=report ROUTE_MODE=$$mode ROUTE_INPUT=$(BUILD_DIR)/5_2_route.odb ROUTE_SPEF=$(BUILD_DIR)/5_2_route.spef \
 	  $(ROUTE_STAGE) route_$${mode}_extracted $(BUILD_DIR)/5_route_$${mode}_timing.rpt \
 	  $(ROUTE_SCRIPTS) $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/route.tcl || exit 1; \
 	done
 
-# Clock pin moves with a global route of their nets, detailed routing and
-# extraction, then Vt swaps on that extraction in one session a mode, and each
-# mode timed again after the last. Detailed routing gets up to four sessions,
-# since the router can stop with DRT-1231, and the nets around that pin are then
-# unrouted for the next.
-ECO_STAGE   = STAGE_SETTINGS="$(call settings,eco)" $(STAGE)
-ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_moves.tcl $(FLOW_DIR)/port_buffers.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
+# Vt swaps on the route stage's extraction in one session a mode, and each mode
+# timed again after the last.
+ECO_SCRIPTS = $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/vt_swap.tcl $(FLOW_DIR)/reports.tcl $(FLOW_DIR)/modes.tcl $(PLATFORM_TCL) $(CONSTRAINTS)
 ECO_VT      = STAGE_SETTINGS="$(call settings,eco_vt)" $(STAGE)
 eco: route
-	@ECO_STEP=clock $(ECO_STAGE) eco_clock $(BUILD_DIR)/5_3_eco_clock.odb $(ECO_SCRIPTS) \
+	@ECO_STEP=vt ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/5_2_route.odb ECO_OUTPUT=$(BUILD_DIR)/5_3_eco_vt_func.odb \
+	  $(ECO_VT) eco_vt_func $(BUILD_DIR)/5_3_eco_vt_func.odb $(ECO_SCRIPTS) \
 	  $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
-	@rm -f $(BUILD_DIR)/5_3_eco_retry*.odb
-	@ECO_STEP=route $(ECO_STAGE) eco_route $(BUILD_DIR)/5_3_eco_routed.odb $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco_clock.odb \
-	  -- bash -c 'export ECO_INPUT=$(BUILD_DIR)/5_3_eco_clock.odb; \
-	  for ECO_ROUTE_ATTEMPT in 1 2 3 4; do \
-	    export ECO_ROUTE_ATTEMPT; $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl && exit 0; \
-	    test -f $(BUILD_DIR)/5_3_eco_retry.odb || exit 1; \
-	    ECO_INPUT=$(BUILD_DIR)/5_3_eco_retry_$$ECO_ROUTE_ATTEMPT.odb; mv $(BUILD_DIR)/5_3_eco_retry.odb $$ECO_INPUT; \
-	  done; exit 1'
-	@ECO_STEP=vt ECO_MODE=func ECO_INPUT=$(BUILD_DIR)/5_3_eco_routed.odb ECO_OUTPUT=$(BUILD_DIR)/5_3_eco_vt_func.odb \
-	  $(ECO_VT) eco_vt_func $(BUILD_DIR)/5_3_eco_vt_func.odb $(ECO_SCRIPTS) $(FLOW_DIR)/vt_swap.tcl \
-	  $(BUILD_DIR)/5_3_eco_routed.odb $(BUILD_DIR)/5_3_eco.spef \
-	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
 	@ECO_STEP=vt ECO_MODE=shift ECO_INPUT=$(BUILD_DIR)/5_3_eco_vt_func.odb ECO_OUTPUT=$(BUILD_DIR)/5_3_eco_vt_shift.odb \
-	  $(ECO_VT) eco_vt_shift $(BUILD_DIR)/5_3_eco_vt_shift.odb $(ECO_SCRIPTS) $(FLOW_DIR)/vt_swap.tcl \
-	  $(BUILD_DIR)/5_3_eco_vt_func.odb $(BUILD_DIR)/5_3_eco.spef \
+	  $(ECO_VT) eco_vt_shift $(BUILD_DIR)/5_3_eco_vt_shift.odb $(ECO_SCRIPTS) \
+	  $(BUILD_DIR)/5_3_eco_vt_func.odb $(BUILD_DIR)/5_2_route.spef \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
 	@ECO_STEP=vt ECO_MODE=capture ECO_INPUT=$(BUILD_DIR)/5_3_eco_vt_shift.odb ECO_OUTPUT=$(BUILD_DIR)/5_3_eco.odb \
-	  $(ECO_VT) eco_vt_capture $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) $(FLOW_DIR)/vt_swap.tcl \
-	  $(BUILD_DIR)/5_3_eco_vt_shift.odb $(BUILD_DIR)/5_3_eco.spef \
+	  $(ECO_VT) eco_vt_capture $(BUILD_DIR)/5_3_eco.odb $(ECO_SCRIPTS) \
+	  $(BUILD_DIR)/5_3_eco_vt_shift.odb $(BUILD_DIR)/5_2_route.spef \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl
 	@for mode in func shift capture; do \
 	  ECO_STEP=report ECO_MODE=$$mode ECO_INPUT=$(BUILD_DIR)/5_3_eco.odb \
 	  $(ECO_VT) eco_$${mode}_report $(BUILD_DIR)/5_eco_$${mode}_timing.rpt \
-	  $(ECO_SCRIPTS) $(FLOW_DIR)/vt_swap.tcl $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_3_eco.spef \
+	  $(ECO_SCRIPTS) $(BUILD_DIR)/5_3_eco.odb $(BUILD_DIR)/5_2_route.spef \
 	  -- $(OPENROAD_BACKEND) $(FLOW_DIR)/eco.tcl || exit 1; \
 	done
 

@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/reports.tcl
 source $::env(FLOW_DIR)/modes.tcl
 source $::env(FLOW_DIR)/chains.tcl
-source $::env(FLOW_DIR)/clock_moves.tcl
 
 set build_dir $::env(BUILD_DIR)
 read_db $::env(PLACE_ODB)
@@ -124,9 +123,35 @@ proc centroid {items} {
   return [list [expr {$x / $total}] [expr {$y / $total}]]
 }
 
+# MACRO OBSTRUCTIONS
+# The SRAMs block M1 to M4, and run 006's leaf and branch nets that spanned one
+# were routed round its end, with up to 109 ps of slew. A leaf or branch group
+# whose pins' bounding box overlaps a macro is therefore split further. Each box
+# is shrunk by a micron so that a macro's own clock pin, on its edge, stays clear.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[ord::dbu_to_microns [$box xMin]] + 1}] [expr {[ord::dbu_to_microns [$box yMin]] + 1}] \
+      [expr {[ord::dbu_to_microns [$box xMax]] - 1}] [expr {[ord::dbu_to_microns [$box yMax]] - 1}]]
+  }
+}
+
+proc spans_macro {x0 y0 x1 y1} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$x0 < $box_x1 && $x1 > $box_x0 && $y0 < $box_y1 && $y1 > $box_y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Halves a list of {key x y weight} across its longer side until every part
-# weighs at most limit and spans at most span um (half perimeter).
-proc bisect {items limit span} {
+# weighs at most limit and spans at most span um (half perimeter), and with
+# clear set, until no part's bounding box overlaps a macro.
+proc bisect {items limit span {clear 0}} {
   set weight 0.0
   set x0 Inf
   set y0 Inf
@@ -140,7 +165,7 @@ proc bisect {items limit span} {
     set x1 [expr {max($x1, $x)}]
     set y1 [expr {max($y1, $y)}]
   }
-  if {[llength $items] < 2 || ($weight <= $limit && $x1 - $x0 + $y1 - $y0 <= $span)} {
+  if {[llength $items] < 2 || ($weight <= $limit && $x1 - $x0 + $y1 - $y0 <= $span && !($clear && [spans_macro $x0 $y0 $x1 $y1]))} {
     return [list $items]
   }
   set sorted [lsort -real -index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}] $items]
@@ -154,8 +179,8 @@ proc bisect {items limit span} {
     }
   }
   set cut [expr {min($cut, [llength $sorted] - 1)}]
-  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-    [bisect [lrange $sorted $cut end] $limit $span]]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $span $clear] \
+    [bisect [lrange $sorted $cut end] $limit $span $clear]]
 }
 
 proc place_clock_cell {inst x y} {
@@ -190,7 +215,7 @@ set leaf_count 0
 proc add_leaves {flops} {
   global leaf_count
   set items {}
-  foreach group [bisect $flops $::env(CTS_LEAF_SIZE) $::env(CTS_LEAF_SPAN)] {
+  foreach group [bisect $flops $::env(CTS_LEAF_SIZE) $::env(CTS_LEAF_SPAN) 1] {
     lassign [centroid $group] x y
     set inst [add_clock_buffer $::env(CTS_LEAF_BUFFER) u_core_clock_leaf_$leaf_count [lmap item $group {lindex $item 0}] $x $y]
     incr leaf_count
@@ -241,7 +266,7 @@ set total [tcl::mathop::+ {*}[lmap unit $units {lindex $unit 3}]]
 proc add_branches {leaves name} {
   set items {}
   set count 0
-  foreach group [bisect $leaves $::env(CTS_BRANCH_SIZE) Inf] {
+  foreach group [bisect $leaves $::env(CTS_BRANCH_SIZE) Inf 1] {
     lassign [centroid $group] x y
     set inst [add_clock_buffer $::env(CTS_BRANCH_BUFFER) ${name}_$count [lmap item $group {lindex $item 0}] $x $y]
     lappend items [list [$inst findITerm A] $x $y 1]
@@ -345,10 +370,6 @@ foreach net $trunk_nets {
   incr trunk_count
 }
 puts "cts: core_clk tree has $leaf_count leaf buffers"
-
-# Named clock pins move to other tree cells (CTS_CLOCK_MOVES, whose reasons
-# flow/backend.mk gives).
-move_clock_pins $::env(CTS_CLOCK_MOVES) 0
 
 # The trunk and the region nets get double spacing at the default width. At
 # double width the router left 150 to 250 rect-only and short markers on M4 and
@@ -486,6 +507,102 @@ estimate_parasitics -placement
 # LEGALIZE THE TREE
 detailed_placement
 estimate_parasitics -placement
+
+# LEAF SPLITS
+# A leaf buffer whose sinks' bounding box overlaps a macro, or whose worst sink
+# slew at the slow corner exceeds CTS_LEAF_SLEW on placement estimates, hands
+# part of its sinks to a new buffer of its own cell, fed from its own input net.
+# Sinks across a macro are parted until each group is clear of it, and a leaf
+# over the slew bar is halved. Each buffer then stands at the centroid of its
+# sinks. This covers the tree builder's leaves too, which the layout of the
+# core_clk tree above cannot reach.
+proc clock_sink {iterm} {
+  global macro_clock_ports
+  set master [[$iterm getInst] getMaster]
+  set pin_name [[$iterm getMTerm] getName]
+  if {[$master isBlock]} {
+    return [expr {$pin_name in $macro_clock_ports}]
+  }
+  return [expr {[regexp {^(SDF|DFF|DLL)} [$master getName]] && $pin_name eq "CLK"}]
+}
+
+proc leaf_buffers {} {
+  set leaves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {![clock_sink $iterm]} {
+        set sinks {}
+        break
+      }
+      lappend sinks [list $iterm {*}[microns $iterm] 1]
+    }
+    if {[llength $sinks] > 1} {
+      lappend leaves [list $inst $sinks]
+    }
+  }
+  return $leaves
+}
+
+set split_count 0
+for {set round 0} {$round < 3} {incr round} {
+  set split 0
+  foreach leaf [leaf_buffers] {
+    lassign $leaf inst sinks
+    set worst 0.0
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set across [spans_macro [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    if {$across} {
+      set groups [bisect $sinks Inf Inf 1]
+      set reason "spans a macro"
+    } elseif {$worst > $::env(CTS_LEAF_SLEW)} {
+      set groups [bisect $sinks [expr {ceil([llength $sinks] / 2.0)}] Inf]
+      set reason [format "reads %.1f ps" $worst]
+    } else {
+      continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    place_clock_cell $inst {*}[centroid [lindex $groups 0]]
+    foreach group [lrange $groups 1 end] {
+      set name u_clock_leaf_split_$split_count
+      set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      place_clock_cell $buffer {*}[centroid $group]
+      incr split_count
+    }
+    puts "cts: leaf [$inst getName] $reason over [llength $sinks] sinks, parted in [llength $groups]"
+    incr split
+  }
+  puts "cts: leaf split round $round, $split leaves parted"
+  if {!$split} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # CORE_CLK BALANCE
 # Each region driver, then each branch buffer and clock gate, whose sinks arrive

@@ -15,11 +15,26 @@ set input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "$buil
 
 read_db $input
 set ::clock_tree_built 1
-read_mode_constraints $mode
 set_flow_dont_use
 set_flow_parasitics
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen when the SDC is read. In run 013's first pass, read ahead of the
+# parasitics, that choice put scan_in[3]'s link at +1.1 ps here and -2.9 ps
+# at sign-off. Each session therefore reads its parasitics first, as sign-off
+# does: the extraction where there is one, else the global route, and the
+# global session reads the SDC once its global route is built.
+if {[info exists ::env(ROUTE_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ROUTE_SPEF)
+  }
+  read_mode_constraints $mode
+} elseif {$step ne "global"} {
+  estimate_parasitics -global_routing
+  read_mode_constraints $mode
+}
 
 # Setup, hold, slew and capacitance of the session's mode.
 proc write_mode_report {prefix} {
@@ -93,6 +108,7 @@ switch $step {
     # Case analysis holds scan_en and test_mode, and the resizer leaves such nets
     # alone, so it is lifted for the slew repair and the SDC is read again.
     estimate_parasitics -global_routing
+    read_mode_constraints func
     write_mode_report $build_dir/5_global_route
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
@@ -117,19 +133,18 @@ switch $step {
 
   report {
     if {[info exists ::env(ROUTE_SPEF)]} {
-      foreach corner {slow fast} {
-        read_spef -corner $corner $::env(ROUTE_SPEF)
+      if {$mode eq "func"} {
+        write_clock_report $build_dir/5_route_clock.rpt
+        report_design_area
       }
       write_mode_report $build_dir/5_route_$mode
     } else {
-      estimate_parasitics -global_routing
       write_mode_report $build_dir/5_global_route_$mode
     }
   }
 
   detail {
     # FUNC MODE AFTER THE LAST REPAIR
-    estimate_parasitics -global_routing
     write_mode_report $build_dir/5_global_route_func
     check_placement -verbose
     global_connect
@@ -152,16 +167,11 @@ switch $step {
     write_db $build_dir/5_2_route.odb
     write_def $build_dir/5_2_route.def
 
-    # EXTRACTED TIMING
+    # EXTRACTION
     # One set of extraction rules in the kit, so both corners read the same SPEF.
+    # Each mode is timed on it in a session of its own.
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $build_dir/5_2_route.spef
-    foreach corner {slow fast} {
-      read_spef -corner $corner $build_dir/5_2_route.spef
-    }
-    write_clock_report $build_dir/5_route_clock.rpt
-    write_mode_report $build_dir/5_route
-    report_design_area
   }
 
   default {

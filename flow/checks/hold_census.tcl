@@ -38,9 +38,12 @@ set_flow_parasitics
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
 # ENDPOINTS OF EACH HOLD BUFFER
-# The pins that a buffer reaches through other hold buffers, by kind. A buffer
-# that reaches a scan input counts as a scan link's, whatever else it drives.
-proc hold_sinks {inst} {
+# The pins that a buffer reaches through other hold buffers, inverters and
+# buffers, by kind. A scan flop has QN only, so a buffer on a flop's output
+# often drives the inverter that makes Q, and the pins behind that inverter are
+# the ones it serves. A buffer that reaches a scan input counts as a scan
+# link's, whatever else it drives.
+proc hold_sinks {inst {depth 0}} {
   set sinks {}
   set net [[$inst findITerm Y] getNet]
   if {$net eq "NULL"} {
@@ -50,8 +53,9 @@ proc hold_sinks {inst} {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    if {[string match hold* [[$iterm getInst] getName]]} {
-      lappend sinks {*}[hold_sinks [$iterm getInst]]
+    set load [$iterm getInst]
+    if {[string match hold* [$load getName]] || ($depth < 3 && [regexp {^(INV|BUF)} [[$load getMaster] getName]])} {
+      lappend sinks {*}[hold_sinks $load [expr {$depth + 1}]]
     } else {
       lappend sinks $iterm
     }
@@ -77,12 +81,15 @@ proc sink_kind {sink} {
   if {[regexp {^(SDFH|DFF|DLL)} [$master getName]] && $pin eq "D"} {
     return "functional D"
   }
-  return "other"
+  if {[string match ICG* [$master getName]]} {
+    return "clock gate"
+  }
+  return "logic input"
 }
 
 set census [dict create]
 set stages [concat [dict keys [dict create {*}$::env(CENSUS_STAGES)]] unknown]
-set kinds {"scan SI" "functional D" "macro input" "output port" "other" "no load"}
+set kinds {"scan SI" "functional D" "macro input" "output port" "clock gate" "logic input" "no load"}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match hold* $name]} {
@@ -102,7 +109,7 @@ foreach inst [$block getInsts] {
 
 set out [open $report_file w]
 puts $out "Hold buffers of $build_dir/6_final.odb by stage and by endpoint kind"
-puts $out [format "%-14s %8s %12s %12s %12s %12s %8s %8s" stage "scan SI" "functional D" "macro input" "output port" other "no load" total]
+puts $out [format "%-14s %8s %12s %12s %12s %12s %12s %8s %8s" stage "scan SI" "functional D" "macro input" "output port" "clock gate" "logic input" "no load" total]
 set column_totals [dict create]
 foreach stage $stages {
   set row {}
@@ -113,10 +120,10 @@ foreach stage $stages {
     incr total $count
     dict incr column_totals $kind $count
   }
-  puts $out [format "%-14s %8d %12d %12d %12d %12d %8d %8d" $stage {*}$row $total]
+  puts $out [format "%-14s %8d %12d %12d %12d %12d %12d %8d %8d" $stage {*}$row $total]
 }
 set totals [lmap kind $kinds {dict get $column_totals $kind}]
-puts $out [format "%-14s %8d %12d %12d %12d %12d %8d %8d" all {*}$totals [tcl::mathop::+ {*}$totals]]
+puts $out [format "%-14s %8d %12d %12d %12d %12d %12d %8d %8d" all {*}$totals [tcl::mathop::+ {*}$totals]]
 
 # SCAN LINKS
 # Each link of the chains, from the flop or port ahead of it to the scan input,
