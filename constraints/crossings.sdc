@@ -5,7 +5,8 @@
 # Gray-coded pointer then changes at most once within the window, and held data
 # settles before the synchronized control that qualifies it. Hold between
 # asynchronous clocks is no meaningful check.
-set functional_periods {core_clk 941.176 smp_clk 1017.25 hclk 4000}
+set core_clk_period [get_property [get_clocks core_clk] period]
+set functional_periods [list core_clk $core_clk_period smp_clk 1017.25 hclk 4000]
 foreach {launch launch_period} $functional_periods {
   foreach {capture capture_period} $functional_periods {
     if {$launch eq $capture} {
@@ -42,7 +43,7 @@ foreach functional {core_clk smp_clk hclk} {
 # synchronizer and through the test-mode reset bypass is bounded to one period of
 # the domain clock instead.
 # Core reset, one core_clk period.
-set_max_delay 941.176 -from [get_ports core_rst_n]
+set_max_delay $core_clk_period -from [get_ports core_rst_n]
 # No hold check on an asynchronous reset.
 set_false_path -hold -from [get_ports core_rst_n]
 # Sample reset, one smp_clk period.
