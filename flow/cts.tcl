@@ -124,24 +124,41 @@ proc centroid {items} {
 }
 
 # MACRO OBSTRUCTIONS
-# The SRAMs block M1 to M4, and run 006's leaf and branch nets that spanned one
-# were routed round its end, with up to 109 ps of slew. A leaf or branch group
-# whose pins' bounding box overlaps a macro is therefore split further. Each box
-# is shrunk by a micron so that a macro's own clock pin, on its edge, stays clear.
+# The SRAMs block M1 to M4. In run 006 a leaf west of u_obs_ram2 drove flops
+# east of it, and a branch east of it fed two leaves west of it round its south
+# end, with up to 109 ps of slew. A leaf or branch group therefore never joins
+# pins on opposite sides of a macro, level with it: such a group is split further.
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    lappend macro_boxes [list [expr {[ord::dbu_to_microns [$box xMin]] + 1}] [expr {[ord::dbu_to_microns [$box yMin]] + 1}] \
-      [expr {[ord::dbu_to_microns [$box xMax]] - 1}] [expr {[ord::dbu_to_microns [$box yMax]] - 1}]]
+    lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
   }
 }
 
-proc spans_macro {x0 y0 x1 y1} {
+proc across_macro {items} {
   global macro_boxes
   foreach box $macro_boxes {
     lassign $box box_x0 box_y0 box_x1 box_y1
-    if {$x0 < $box_x1 && $x1 > $box_x0 && $y0 < $box_y1 && $y1 > $box_y0} {
+    set sides {}
+    foreach item $items {
+      lassign $item key x y
+      if {$y >= $box_y0 && $y <= $box_y1} {
+        if {$x <= $box_x0} {
+          dict set sides west 1
+        } elseif {$x >= $box_x1} {
+          dict set sides east 1
+        }
+      }
+      if {$x >= $box_x0 && $x <= $box_x1} {
+        if {$y <= $box_y0} {
+          dict set sides south 1
+        } elseif {$y >= $box_y1} {
+          dict set sides north 1
+        }
+      }
+    }
+    if {([dict exists $sides west] && [dict exists $sides east]) || ([dict exists $sides south] && [dict exists $sides north])} {
       return 1
     }
   }
@@ -150,7 +167,7 @@ proc spans_macro {x0 y0 x1 y1} {
 
 # Halves a list of {key x y weight} across its longer side until every part
 # weighs at most limit and spans at most span um (half perimeter), and with
-# clear set, until no part's bounding box overlaps a macro.
+# clear set, until no part lies across a macro.
 proc bisect {items limit span {clear 0}} {
   set weight 0.0
   set x0 Inf
@@ -165,7 +182,7 @@ proc bisect {items limit span {clear 0}} {
     set x1 [expr {max($x1, $x)}]
     set y1 [expr {max($y1, $y)}]
   }
-  if {[llength $items] < 2 || ($weight <= $limit && $x1 - $x0 + $y1 - $y0 <= $span && !($clear && [spans_macro $x0 $y0 $x1 $y1]))} {
+  if {[llength $items] < 2 || ($weight <= $limit && $x1 - $x0 + $y1 - $y0 <= $span && !($clear && [across_macro $items]))} {
     return [list $items]
   }
   set sorted [lsort -real -index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}] $items]
@@ -509,8 +526,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # LEAF SPLITS
-# A leaf buffer whose sinks' bounding box overlaps a macro, or whose worst sink
-# slew at the slow corner exceeds CTS_LEAF_SLEW on placement estimates, hands
+# A leaf buffer whose sinks lie across a macro, or whose worst sink slew at
+# the slow corner exceeds CTS_LEAF_SLEW on placement estimates, hands
 # part of its sinks to a new buffer of its own cell, fed from its own input net.
 # Sinks across a macro are parted until each group is clear of it, and a leaf
 # over the slew bar is halved. Each buffer then stands at the centroid of its
@@ -565,12 +582,12 @@ for {set round 0} {$round < 3} {incr round} {
       set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
       set worst [expr {max($worst, $slew)}]
     }
-    set xs [lmap sink $sinks {lindex $sink 1}]
-    set ys [lmap sink $sinks {lindex $sink 2}]
-    set across [spans_macro [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
-    if {$across} {
+    if {$worst > 0.75 * $::env(CTS_LEAF_SLEW)} {
+      puts [format "cts: leaf %s reads %.1f ps over %d sinks" [$inst getName] $worst [llength $sinks]]
+    }
+    if {[across_macro $sinks]} {
       set groups [bisect $sinks Inf Inf 1]
-      set reason "spans a macro"
+      set reason "lies across a macro"
     } elseif {$worst > $::env(CTS_LEAF_SLEW)} {
       set groups [bisect $sinks [expr {ceil([llength $sinks] / 2.0)}] Inf]
       set reason [format "reads %.1f ps" $worst]
