@@ -136,6 +136,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The axis (1 for x, 2 for y) and the middle of the first macro that the items
+# lie across, or an empty list.
 proc across_macro {items} {
   global macro_boxes
   foreach box $macro_boxes {
@@ -158,16 +160,19 @@ proc across_macro {items} {
         }
       }
     }
-    if {([dict exists $sides west] && [dict exists $sides east]) || ([dict exists $sides south] && [dict exists $sides north])} {
-      return 1
+    if {[dict exists $sides west] && [dict exists $sides east]} {
+      return [list 1 [expr {($box_x0 + $box_x1) / 2}]]
+    }
+    if {[dict exists $sides south] && [dict exists $sides north]} {
+      return [list 2 [expr {($box_y0 + $box_y1) / 2}]]
     }
   }
-  return 0
+  return {}
 }
 
 # Halves a list of {key x y weight} across its longer side until every part
-# weighs at most limit and spans at most span um (half perimeter), and with
-# clear set, until no part lies across a macro.
+# weighs at most limit and spans at most span um (half perimeter). With clear
+# set, a part that lies across a macro is then parted at that macro.
 proc bisect {items limit span {clear 0}} {
   set weight 0.0
   set x0 Inf
@@ -182,8 +187,19 @@ proc bisect {items limit span {clear 0}} {
     set x1 [expr {max($x1, $x)}]
     set y1 [expr {max($y1, $y)}]
   }
-  if {[llength $items] < 2 || ($weight <= $limit && $x1 - $x0 + $y1 - $y0 <= $span && !($clear && [across_macro $items]))} {
+  if {[llength $items] < 2} {
     return [list $items]
+  }
+  if {$weight <= $limit && $x1 - $x0 + $y1 - $y0 <= $span} {
+    set across [expr {$clear ? [across_macro $items] : {}}]
+    if {![llength $across]} {
+      return [list $items]
+    }
+    # Parted at the macro's middle, so that each side keeps its own group.
+    lassign $across index middle
+    set near [lmap item $items {if {[lindex $item $index] < $middle} {set item} else continue}]
+    set far [lmap item $items {if {[lindex $item $index] >= $middle} {set item} else continue}]
+    return [concat [bisect $near $limit $span $clear] [bisect $far $limit $span $clear]]
   }
   set sorted [lsort -real -index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}] $items]
   set half 0.0
@@ -531,8 +547,10 @@ estimate_parasitics -placement
 # part of its sinks to a new buffer of its own cell, fed from its own input net.
 # Sinks across a macro are parted until each group is clear of it, and a leaf
 # over the slew bar is halved. Each buffer then stands at the centroid of its
-# sinks. This covers the tree builder's leaves too, which the layout of the
-# core_clk tree above cannot reach.
+# sinks. A leaf is a tree buffer that drives register or macro clock pins and
+# no other buffer, and a clock gate on it moves with its group. This covers
+# the tree builder's leaves too, which the layout of the core_clk tree above
+# cannot reach.
 proc clock_sink {iterm} {
   global macro_clock_ports
   set master [[$iterm getInst] getMaster]
@@ -554,17 +572,19 @@ proc leaf_buffers {} {
       continue
     }
     set sinks {}
+    set registers 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      if {![clock_sink $iterm]} {
-        set sinks {}
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set registers 0
         break
       }
+      incr registers [clock_sink $iterm]
       lappend sinks [list $iterm {*}[microns $iterm] 1]
     }
-    if {[llength $sinks] > 1} {
+    if {$registers && [llength $sinks] > 1} {
       lappend leaves [list $inst $sinks]
     }
   }
