@@ -181,7 +181,7 @@ if {$mode in {func capture}} {
   if {![info exists ::env(CHECK_CORE_CLK_PERIOD_PS)]} {
     fail core_clk_period_$mode "CHECK_CORE_CLK_PERIOD_PS is not set" "the grade's period is needed"
   } else {
-    set period [get_property [get_clocks core_clk] period]
+    set period [expr {round([get_property [get_clocks core_clk] period] * 1000) / 1000.0}]
     judge core_clk_period_$mode $period $::env(CHECK_CORE_CLK_PERIOD_PS) ps [format "%.3f ps in %s" $period $sdc_dir/oeq_$mode.sdc]
   }
 }
