@@ -605,7 +605,7 @@ for {set round 0} {$round < 3} {incr round} {
     if {$worst > 0.75 * $::env(CTS_LEAF_SLEW)} {
       puts [format "cts: leaf %s reads %.1f ps over %d sinks" [$inst getName] $worst [llength $sinks]]
     }
-    if {[across_macro $sinks]} {
+    if {[llength [across_macro $sinks]]} {
       set groups [bisect $sinks Inf Inf 1]
       set reason "lies across a macro"
     } elseif {$worst > $::env(CTS_LEAF_SLEW)} {
