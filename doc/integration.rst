@@ -108,7 +108,7 @@ slow corner, from the pin to the register and SRAM clock pins:
 
 At the fast corner core_clk spans 189.1 to 222.9 ps, smp_clk 136.7 to
 158.5 ps and hclk 127.2 to 159.2 ps (runs/010, target check). hclk enters
-through an SLVT BUFx24 beside its pin, which the eco stage adds, and then the
+through an SLVT BUFx24 beside its pin, which the tree stage places, and then the
 mux, as core_clk and smp_clk enter through a BUFx24 and their controllers.
 All of these figures rest on the SRAMs' typical-only views and are
 estimates.

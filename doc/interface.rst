@@ -56,7 +56,7 @@ Ports
      - in
      - 1
      -
-     - 1.0625 GHz core clock
+     - core clock, 1.2 GHz in this grade (at most 941.176 ps by the specification)
    * - core_rst_n
      - in
      - 1

@@ -9,7 +9,10 @@ band, solves it in FP32 by Cholesky factorization, and streams 2 x 20 complex
 coefficients to the DPD actuator. The front-end chip carries four copies, one
 per transmit chain.
 
-The block is one flat level in ASAP7, timed at 1.0625 GHz at the slow corner.
+The block is one flat level in ASAP7. The specification asks for core_clk at
+1.0625 GHz at the slow corner, and release 1.1 is signed off there. The head
+builds a faster speed grade, core_clk at 1.2 GHz (833.333 ps) in func and
+capture mode, with every other figure as the specification gives it.
 What the ports and registers show is specified in the interface notes
 (Bekasi-OEQ interface, all sections). This note gives the function, the
 arithmetic that the reference model and the RTL share bit for bit, the
@@ -26,7 +29,7 @@ Clocks and modes
      - setup / hold uncertainty
      - registers
    * - core_clk
-     - 941.176 ps (1.0625 GHz)
+     - 833.333 ps (1.2 GHz grade), at most 941.176 ps (1.0625 GHz)
      - 28 / 8 ps
      - engines, capture writer, SRAMs, FIFO read side
    * - smp_clk
@@ -622,9 +625,7 @@ buffer drives the domain's controller (core_clk, smp_clk) or the hclk mux.
 The tree stage places the three buffers, the two controllers and the hclk
 mux beside their pins. In run 010 the hclk mux stood 74 um from its port and
 its hclk input read 78.7 ps at SS with only the SDC's driving cell (BUFx4)
-on that wire, and the buffer went in at the eco stage on the routed database
-(``flow/port_buffers.tcl``, still there for ``ECO_PORT_BUFFERS``). The
-controller's gate and mux are SLVT cells, and an SLVT BUFx24 after the mux
+on that wire. The controller's gate and mux are SLVT cells, and an SLVT BUFx24 after the mux
 drives the tree. core_clk enters on
 the south edge at x = 121.5 um, below the centroid of its 6,500 register and
 12 SRAM clock pins, and its controller and root buffer are placed beside the
@@ -648,16 +649,29 @@ behind a second trunk repeater. Small delay buffers (BUFx4f) hold the groups
 within 10 ps of each other at the slow corner; each stands halfway between the
 driver of its input's net and that input, since in run 008, where they stood
 at their inputs, eleven of them on one region net spread over 73 x 63 um and
-read up to 99.4 ps of slew at global route. Five clock pins are then moved by
-name (``CTS_CLOCK_MOVES`` in ``flow/backend.mk``): two leaves whose branch
-buffer stood across the SRAM ``u_obs_ram2``, whose obstruction took their
-feed round its south end, and three solver flops that one of them reached
-across it (runs/007). The trunk and region nets carry a rule of double
+read up to 99.4 ps of slew at global route. No leaf or branch groups pins
+that lie on opposite sides of a macro and level with it: in run 006 a leaf
+west of ``u_obs_ram2`` drove three solver flops east of it, and a branch east
+of it fed two leaves west of it round its south end, with up to 109 ps of
+slew (runs/007, where those pins were moved by name). The trunk and region nets carry a rule of double
 spacing at the default width. At double width, detailed routing left
 rect-only markers on M4 and M5 that it did not clear (run 005, first
 detailed route).
 The smp_clk, hclk and scan_clk trees are built by the tree builder with SLVT
 BUFx12f and BUFx16f and leaf clusters of 30 flops within 45 um.
+
+Every leaf of every tree is then checked on placement estimates. A leaf whose
+sinks lie across a macro is parted until each group is clear of it, and a
+leaf whose worst sink slew at SS is over 61 ps is halved, each part on a
+buffer of the leaf's cell fed from the leaf's input. The bar follows from the
+spread between the tree stage's estimate and the extraction on run 014: on
+the 43 sinks estimated over 30 ps, the extraction read up to 1.061 times the
+estimate at SS and 0.877 times it at TT, so 75 ps at SS and 60 ps at TT allow
+70.7 and 68.4 ps, and the bar keeps a tenth of the lower in hand, since those
+sinks hung on one leaf. That leaf, ``clkbuf_leaf_4_smp_clock_regs`` with both
+FIFOs' write sides and their macro clocks, read 75.2 ps at SS and 62.0 ps at
+TT at its far end in run 013's first pass, and was split on the routed
+database by name until this rule replaced that fix.
 
 The trees are built to a clock-path slew of 75 ps at the slow corner, which
 the SDC sets. That limit keeps the register clock pins under 60 ps at the
@@ -687,7 +701,16 @@ margin covers the step from that estimate to the extraction. On run 010's
 7,487 scan links the extraction read hold more than 7.5 ps below the
 estimate on 1% of them and more than 10 ps below on 22 (runs/011). The eco
 stage then takes a cell of each path under 10 ps on the extraction to a
-slower Vt where setup allows.
+slower Vt where setup allows. A Vt swap keeps the cell's layout, so the eco
+routes nothing and times on the route stage's own extraction.
+
+The port budgets count from the register nearest the mean clock arrival,
+which the SDC picks when it is read. Every session of the route and eco
+stages reads its parasitics first (the extraction where there is one, else
+the global route), as sign-off does. In run 013's first pass, with the SDC
+read ahead of them, scan_in[3]'s link read +1.1 ps at global route and
+-2.9 ps at sign-off, and took a delay cell placed by name on the routed
+database.
 
 The scan flops' SI hold arc has no condition in the Liberty, so a mode with
 scan_en held at 0 still times the scan links. The func repairs therefore set
