@@ -341,3 +341,25 @@ hold-census: finish
 	if [ $$status -ne 0 ]; then echo "FAIL: hold census, logs in $(BUILD_DIR)/logs"; exit 1; fi
 	@sed -n '1,/^Sample paths/p' $(BUILD_DIR)/hold_census_func.txt
 	@sed -n '/^Scan links/,/^Sample paths/p' $(BUILD_DIR)/hold_census_shift.txt
+
+# SETUP DIAGNOSIS
+# Setup at SS of a routed database in func and capture mode: endpoints under
+# zero, slack histograms by launching and capturing unit, and the worst 20
+# paths stage by stage. DIAGNOSIS_ODB and DIAGNOSIS_SPEF name another layout.
+DIAGNOSIS_ODB  ?= $(BUILD_DIR)/6_final.odb
+DIAGNOSIS_SPEF ?= $(BUILD_DIR)/6_final.spef
+DIAGNOSIS_MODES = func capture
+
+.PHONY: setup-diagnosis
+setup-diagnosis:
+	@mkdir -p $(BUILD_DIR)/logs
+	@pids=""; for mode in $(DIAGNOSIS_MODES); do \
+	  DIAGNOSIS_MODE=$$mode DIAGNOSIS_ODB=$(DIAGNOSIS_ODB) DIAGNOSIS_SPEF=$(DIAGNOSIS_SPEF) \
+	  DIAGNOSIS_REPORT=$(BUILD_DIR)/setup_diagnosis_$$mode.txt \
+	    $(OPENROAD) $(FLOW_DIR)/checks/setup_diagnosis.tcl > $(BUILD_DIR)/logs/setup_diagnosis_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(DIAGNOSIS_MODES); do \
+	  grep -q "^diagnosis: report in" $(BUILD_DIR)/logs/setup_diagnosis_$$mode.log || { tail -n 5 $(BUILD_DIR)/logs/setup_diagnosis_$$mode.log; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "FAIL: setup diagnosis, logs in $(BUILD_DIR)/logs"; exit 1; fi
+	@for mode in $(DIAGNOSIS_MODES); do sed -n '1,/^Worst 20/p' $(BUILD_DIR)/setup_diagnosis_$$mode.txt; done
