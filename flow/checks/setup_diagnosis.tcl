@@ -50,6 +50,7 @@ proc unit_of {pin end} {
     u_fifo_* { return "FIFO pointers" }
     u_*_ram*.u_macro/* { return [expr {$end eq "start" ? "SRAM read" : "SRAM write"}] }
     u_*_clock_controller.* { return "clock controller" }
+    u_*_reset* { return "reset synchronizer" }
   }
   return "other"
 }
