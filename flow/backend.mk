@@ -27,7 +27,7 @@ CTS_GATE_CLUSTER_DIAMETER = 25
 CTS_CORE_REGIONS        = 8
 CTS_TRUNK_REPEATERS     = 3
 # Units further than this (um, Manhattan) from their trunk repeater get a second
-# repeater. Routed, u_core_clock_trunk_1's units 121 um and 75 um away had 84.3
+# repeater. Routed, the units 121 um and 75 um from one trunk repeater had 84.3
 # and 75.9 ps of slew at the slow corner, over the 75 ps clock-path limit, and
 # the units within 70 um of a trunk repeater at most 64.7 ps (run 006's tree).
 CTS_TRUNK_REACH         = 70
@@ -38,9 +38,9 @@ CTS_LEAF_SIZE           = 30
 CTS_LEAF_SPAN           = 45
 CTS_LEAF_BUFFER         = BUFx16f_ASAP7_75t_SL
 CTS_CLOCK_GATE_LARGE    = ICGx5_ASAP7_75t_SL
-# Gates with more than four leaf buffers become ICGx8DC: u_solver._3409_, an
-# ICGx5 over five leaf buffers 37 um apart, gave 84.2 ps of slew at
-# u_core_clock_leaf_284/A at the slow corner once routed (run 006's tree, run 007).
+# Gates with more than four leaf buffers become ICGx8DC: a solver gate, an ICGx5
+# over five leaf buffers 37 um apart, gave 84.2 ps of slew at one leaf's input
+# at the slow corner once routed (run 006's tree, run 007).
 CTS_GATE_XL_LEAVES      = 4
 CTS_CLOCK_GATE_XL       = ICGx8DC_ASAP7_75t_SL
 CTS_BALANCE_MARGIN      = 10
