@@ -146,6 +146,20 @@ None starts at a macro. The late clock arrival at the launching flops is
 299.6 to 318.1 ps and the early one at the capturing flops 256.8 to 266.1 ps,
 both at SS and before pessimism removal.
 
+Vt swaps alone
+--------------
+
+The eco stage's Vt step of 7fcc89d (``ECO_STEP=vt``, func mode, 20 passes
+to 10 ps past zero) ran on run 014's routed database and extraction with
+the same constraints. It made 2,510 swaps and left::
+
+   slow   setup  core_clk        -52.9      -1269.6       56
+
+against -76.2 ps and 991 failing endpoints before, with 76 paths still under
+10 ps after its last four passes (which kept 9 to 11 swaps each). Vt takes
+most of the failing endpoints back, but not the worst. Which classes the 56
+endpoints left belong to was not read.
+
 Causes and fixes
 ----------------
 

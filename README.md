@@ -5,8 +5,9 @@ unit's DPD feedback path. A trigger captures 4,096 wideband feedback samples
 and 1,024 reference samples per band. The block extracts each band, builds a
 20-element widely linear Gram system per band, solves it in FP32 by Cholesky
 factorization, and streams 2 x 20 complex coefficients to the DPD actuator.
-It is one flat ASAP7 block at 1.0625 GHz, about 50,000 standard cells and 12
-SRAM macros, with an L-shaped outline around the actuator's notch.
+It is one flat ASAP7 block, about 50,000 standard cells and 12 SRAM macros,
+with an L-shaped outline around the actuator's notch. The specification's
+core clock is 1.0625 GHz; the head builds a 1.2 GHz speed grade.
 
 ![routed layout](doc/images/oeq_layout.png)
 
@@ -192,11 +193,12 @@ scratch disk.
 |---|---|
 | `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, and the flow through placement with its checks and `signoff run --early` |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
-| `make eco` | the tree, route and eco stages: port buffers and clock pin moves on the routed database (none at present; the tree stage makes its own) with their detailed route, extraction, and Vt swaps for setup, hold and slew in each mode (the finish starts from it) |
+| `make eco` | the tree, route and eco stages: Vt swaps for setup, hold and slew in each mode on the route stage's extraction, with no routing (the finish starts from it) |
 | `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks, the target check and the abstract check, each with its failing-input demonstration |
 | `make power-report` | power of the final layout at TT and SS by clock domain and for the macros, with the workload's activity |
 | `make layout-picture` | the picture above, from the final layout |
 | `make hold-census` | hold buffers of the final layout by stage and endpoint, and the scan links' hold with and without them |
+| `make setup-diagnosis` | setup at SS of a routed layout by launching and capturing unit, and its worst 20 paths stage by stage (`DIAGNOSIS_ODB`, `DIAGNOSIS_SPEF` name another layout) |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist and an SDC per mode in `build/oeq/handoff/` |
 | `make check-targets`, `make check-abstract` | the targets that sign-off does not measure, and the abstract against the layout |
 | `make bench-extra` | twelve bench runs outside CI: DR2 cases, the remaining coefficient sets, late resets, cut sets and reset sweeps |
