@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.833333,
-      "target_ns": 0.833333
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
     },
     {
       "port": "smp_clk",
