@@ -206,3 +206,23 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers (route stage; eco route in a second attempt after DRT-1231); drc and lvs pass
      - 8,131 (standard cells, sign-off)
      - 014_release_1_1_clean.rst
+   * - 015
+     - release 1.1's final layout (a1a00ce) with 9bf0351's constraints; the grade's own trial at 9bf0351 and f99b8e1
+     - diagnosis at 833.333 ps; the grade to the tree stage
+     - -76.2 (release 1.1 at 833.333 ps, extracted); -26.1 (grade, placement); +6.9 (grade, tree stage)
+     - -33.4 (release 1.1 at 833.333 ps); -1.57 (grade, placement); 0 (grade, tree stage)
+     -
+     -
+     -
+     -
+     - 015_grade_diagnosis.rst
+   * - 016
+     - 7fcc89d with the tree-stage fixes up to b215d96, release 1.1's constraints, from run 014's placement
+     - global route, stopped as the detailed route began
+     - +29.9 (tree stage), +26.2 (global route, after repair)
+     - 0
+     - +10.0 (FF, shift, global route)
+     - 0 gcells
+     -
+     -
+     - 016_stage_rules.rst
