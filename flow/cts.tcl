@@ -321,7 +321,10 @@ foreach region [bisect $units [expr {1.05 * $total / $::env(CTS_CORE_REGIONS)}] 
     if {[dict exists $gate_flops $iterm]} {
       set gate [$iterm getInst]
       set gate_leaves [add_leaves [dict get $gate_flops $iterm]]
-      if {[llength $gate_leaves] > $::env(CTS_BRANCH_SIZE)} {
+      # A gate whose leaves lie across a macro drives branch buffers too, one
+      # group on each side. In run 017 a solver gate's six leaves stood on both
+      # sides of u_obs_ram3, and its net read 81.7 ps at the far leaf's input.
+      if {[llength $gate_leaves] > $::env(CTS_BRANCH_SIZE) || [llength [across_macro $gate_leaves]]} {
         set gate_branches [add_branches $gate_leaves u_core_clock_branch_[llength $trunk_gates]g]
         lappend branch_units {*}[lmap item $gate_branches {lindex $item 0}]
         place_clock_cell $gate {*}[centroid $gate_branches]
