@@ -226,3 +226,13 @@ rest on the fake SRAM macros' typical-only views are estimates.
      -
      -
      - 016_stage_rules.rst
+   * - 017
+     - 32cc762 (clean clone, one uninterrupted ``make -j4 signoff``; a start at 72c469a was stopped at the tree stage)
+     - sign-off: SIGNOFF FAIL (power, ir: the workload runs core_clk at 941.176 ps); target check: clock-path slew 81.7 ps at SS; 1,942 hold buffers
+     - +21.3 (func and capture, sign-off, 833.333 ps)
+     - 0
+     - +4.9 (FF, shift, sign-off)
+     - 0 gcells
+     - 0 router markers; drc and lvs pass
+     - 8,512 (standard cells, sign-off)
+     - 017_release_1_2.rst

@@ -11,30 +11,66 @@ core clock is 1.0625 GHz; the head builds a 1.2 GHz speed grade.
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: release 1.1, at commit a1a00ce. SIGNOFF PASS, and every target of
-the project's own check met, on run 014 (runs/014). The block is one flat
-level, so SIGNOFF PASS holds at every level; sign-off's levels item does not
-apply (no hardened sub-block).** The RTL is frozen (doc/plan.rst, RTL freeze),
-and the outline is the one declared at freeze.
+**Status: release 1.1, at commit a1a00ce, stays the signed-off release:
+SIGNOFF PASS and every target of the project's own check met on run 014
+(runs/014), with core_clk at the specification's 1.0625 GHz. The head builds
+a 1.2 GHz speed grade (core_clk at 833.333 ps in func and capture), which is
+not released. Its first clean run, run 017 at 32cc762, met setup and hold in
+every mode (+21.3 ps at SS in func and capture) but gave SIGNOFF FAIL on
+power and IR drop, whose workload runs core_clk at the bench's 941.176 ps,
+and missed the clock-path slew target at one pin (81.7 ps against 75 ps at
+SS). Both stand in `signoff/pending` (runs/017).** The block is one flat
+level, so sign-off's levels item does not apply. The RTL is frozen
+(doc/plan.rst, RTL freeze), and the outline is the one declared at freeze.
 
-Release 1.1 recovers area and power by removing most of release 1.0's hold
-buffers at their causes (runs/011 to runs/013). Run 014 is its run of record:
-a clean clone at a1a00ce, with an empty build folder, ran
-`make -j4 signoff SIGNOFF_FLAGS=--record` once, uninterrupted, in 4 hours 12
-minutes, and `make` ended with status 0. Its results are those of run 013's
-second pass, which spanned two commits: the same synthesis netlist,
-placement and chain files, the same hold buffers at each repair, the same
-sign-off figures (`runs/signoff.csv`), power report and layout picture
-(runs/014). Commits after a1a00ce change only documents and run records.
-Sign-off reads:
+To rebuild release 1.1, check out a1a00ce in a clean clone, link `build/` to
+an empty folder and run `make -j4 signoff`. Run 014 did exactly that once,
+uninterrupted, in 4 hours 12 minutes, and `make` ended with status 0:
 
 ```
 SIGNOFF PASS oeq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 ```
 
-`signoff/pending` holds no open item.
 Every timing and power figure rests on the fake SRAM macros' typical-only
 views, so each is an estimate.
+
+The speed grade's work since release 1.1 (runs/015 to runs/017):
+
+* Release 1.1's layout timed at 833.333 ps has 991 endpoints under zero,
+  worst -76.2 ps, in the solver's FMA and its operands, the NCO to the
+  mixer, the gram lanes and the coefficient stream's ready input; Vt swaps
+  alone take it to -52.9 ps (runs/015). Synthesis for 833 ps and the
+  repairs met the grade without an RTL change: -26.1 ps at placement, +6.9 ps
+  after the tree stage, +21.3 ps at sign-off, with 22.6% SLVT (runs/015,
+  runs/017).
+* The fixes that named cells became rules of their stages (runs/016): the
+  tree stage parts leaves and branches that lie across a macro and halves
+  leaves whose sink slew estimate is over 61 ps; the route stage reads its
+  parasitics before the SDC; the eco stage swaps Vt only and routes nothing
+  (its detailed route was 4,007 s of run 014). `flow/*.mk` names no cell
+  that the flow makes and no flop pin.
+* `make check-targets` holds the SDC to the grade's period and rejects
+  constraints at 941.176 ps; `make hold-census` follows hold buffers through
+  inverters to what they serve; `make setup-diagnosis` reads setup by unit.
+
+| | release 1.1 (run 014) | grade, run 017 (not released) |
+|---|---|---|
+| core_clk period | 941.176 ps | 833.333 ps |
+| setup, func and capture, SS / TT / FF | +31.6 / +180.3 / +242.3 ps | +21.3 / +124.1 / +165.3 ps |
+| setup, shift, SS / TT / FF | +53.5 / +279.1 / +405.8 ps | +184.2 / +350.7 / +437.2 ps |
+| hold, func and capture, SS / TT / FF | +16.0 / +9.6 / +2.5 ps | +17.2 / +9.5 / +5.1 ps |
+| hold, shift, SS / TT / FF | +15.6 / +9.6 / +2.5 ps | +12.4 / +7.7 / +4.9 ps |
+| standard cells, final | 55,143 | 59,194 |
+| hold buffers | 1,855 and one eco delay cell | 1,942 |
+| SLVT share | 9.9% | 22.6% |
+| standard-cell area | 8,131 um2 | 8,512 um2 |
+| power at TT: core_clk, smp_clk, hclk, macros, total | 19.46, 0.98, 0.25, 41.18, 101.88 mW | 21.01, 1.03, 0.25, 41.18, 103.48 mW (workload at 941.176 ps) |
+| power at SS: core_clk, smp_clk, hclk, macros, total | 17.11, 0.87, 0.27, 41.18, 99.44 mW | 19.31, 0.91, 0.27, 41.18, 101.68 mW (workload at 941.176 ps) |
+| IR drop, VDD | 2.08% | not run (no workload at 833.333 ps) |
+| insertion at SS: core_clk, smp_clk | 327.0, 233.3 ps | 342.1, 231.2 ps |
+| skew SS / FF: core_clk, smp_clk, hclk | 36.7 / 27.9, 30.6 / 25.0, 43.8 / 30.5 ps | 45.7 / 36.6, 29.0 / 28.4, 47.1 / 32.3 ps |
+| clock-path slew at SS | 70.0 ps | 81.7 ps at one pin (limit 75 ps) |
+| stage times: place, tree, global route and repairs, detailed route, eco, sign-off | 889, 714, 1,347, 3,191, 5,517, 1,712 s | 1,175, 1,044, 2,553, 3,252, 1,163, about 2,000 s |
 
 Release 1.0 is run 010 (runs/010), whose code is that of 611d969; d51d807 is
 its last commit, since the commits between them change only documents. To
@@ -60,26 +96,43 @@ figure is from their typical views, and the total adds the specification's
 40.00 mW for the macros as sign-off does.
 
 Not a target: `make ci` took 1,536 s at feace99, 1,370 s at 9d295a7,
-1,429 s at e0d45d8, 1,268 s at a1a00ce and 1,193 s at 81c0d8b (clean clones,
-empty HOME) against an aim of 20 minutes, so it stands at the aim with the
-machine's load deciding the side; placement (15 to 17 minutes in CI) is its
+1,429 s at e0d45d8, 1,268 s at a1a00ce, 1,193 s at 81c0d8b and 1,667 s at
+32cc762 beside run 017's placement (clean clones, empty HOME) against an
+aim of 20 minutes, so it stands at the aim with the machine's load deciding
+the side; placement (15 to 17 minutes in CI) is its
 longest part, and trimming it would change the placement that every later
 stage starts from.
 
-Weaknesses of release 1.1, none of them a failed check (runs/013, runs/014):
+Weaknesses of release 1.1, none of them a failed check (runs/013, runs/014).
+The head has rules in place of the last two (runs/016):
 
 * Hold at FF is +2.5 ps in every mode, against +17.5 ps (func and capture)
   and +10.6 ps (shift) in release 1.0, since every repair now works to
   10 ps.
 * Two of the eco stage's fixes name their pins (`ECO_HOLD_PINS`,
-  `ECO_LEAF_SPLITS` in `flow/backend.mk`). Run 014 placed and built the tree
-  exactly as run 013 did, so they applied; any change upstream of the eco
-  needs them found again.
+  `ECO_LEAF_SPLITS` in `flow/backend.mk` at a1a00ce). Run 014 placed and
+  built the tree exactly as run 013 did, so they applied; any change
+  upstream of the eco needs them found again.
 * The route stage's repair sessions read the SDC before the parasitics, so
   the port budgets' reference register is chosen on placement estimates;
   only the eco stage's sessions read the extraction first, as sign-off
   does. That order is how one scan port link missed hold in run 013's first
   pass.
+
+Open on the head's grade (runs/017), besides the two misses above:
+
+* The fix for the clock-path slew miss (43f4002, a clock gate whose leaves
+  lie across a macro drives branch buffers) has been seen at the tree stage
+  only.
+* core_clk insertion is 342.1 ps, 7.9 ps under the 350 ps limit, and the
+  tree has 424 leaves against 376, since the macro rule regroups leaves
+  round the SRAMs; the tree and shift stages insert 12% more hold buffers
+  on release 1.1's placement (runs/016).
+* Power with the workload is at the bench's 941.176 ps core_clk, so it
+  understates the grade's.
+* The flow's own timing reports count at most 1,000 failing endpoints a
+  clock, since a path search returns no more (runs/015 read 991 by endpoint
+  slack instead).
 
 What changed since runs/004, with the run that showed it:
 
@@ -137,8 +190,12 @@ What changed since runs/004, with the run that showed it:
 
 ## Targets
 
+The figures are release 1.1's (run 014). The 1.2 GHz grade's, from run 017,
+are in the table above; its period is the project's own target.
+
 | target | limit | measured | run |
 |---|---|---|---|
+| core_clk period, 1.2 GHz grade (the project's own) | 833.333 ps | 941.176 ps in release 1.1; 833.333 ps in run 017 | runs/014, runs/017, `make check-targets` |
 | update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off of runs/014 |
 | setup, func and capture, SS | 0 ps | +31.6 ps | runs/014, sign-off |
 | setup, shift, SS | 0 ps | +53.5 ps | runs/014, sign-off |
