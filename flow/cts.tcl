@@ -308,6 +308,21 @@ proc add_branches {leaves name} {
   return $items
 }
 
+# A second clock gate on the same clock, enable and test enable as a given one,
+# driving a new net of its own.
+set clone_count 0
+proc clone_gate {gate name} {
+  set block [ord::get_db_block]
+  set clone [odb::dbInst_create $block [$gate getMaster] $name]
+  foreach pin {CLK ENA SE} {
+    [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$clone findITerm GCLK] connect $net
+  return $clone
+}
+
 set region_count 0
 set region_units {}
 set branch_units {}
@@ -321,10 +336,7 @@ foreach region [bisect $units [expr {1.05 * $total / $::env(CTS_CORE_REGIONS)}] 
     if {[dict exists $gate_flops $iterm]} {
       set gate [$iterm getInst]
       set gate_leaves [add_leaves [dict get $gate_flops $iterm]]
-      # A gate whose leaves lie across a macro drives branch buffers too, one
-      # group on each side. In run 017 a solver gate's six leaves stood on both
-      # sides of u_obs_ram3, and its net read 81.7 ps at the far leaf's input.
-      if {[llength $gate_leaves] > $::env(CTS_BRANCH_SIZE) || [llength [across_macro $gate_leaves]]} {
+      if {[llength $gate_leaves] > $::env(CTS_BRANCH_SIZE)} {
         set gate_branches [add_branches $gate_leaves u_core_clock_branch_[llength $trunk_gates]g]
         lappend branch_units {*}[lmap item $gate_branches {lindex $item 0}]
         place_clock_cell $gate {*}[centroid $gate_branches]
@@ -333,14 +345,36 @@ foreach region [bisect $units [expr {1.05 * $total / $::env(CTS_CORE_REGIONS)}] 
         lappend region_units $iterm
         continue
       }
-      if {[llength $gate_leaves] > $::env(CTS_GATE_XL_LEAVES)} {
-        $gate swapMaster [$db findMaster $::env(CTS_CLOCK_GATE_XL)]
-      } elseif {[llength $gate_leaves] > 2} {
-        $gate swapMaster [$db findMaster $::env(CTS_CLOCK_GATE_LARGE)]
+      # A gate whose leaves lie across a macro is cloned, one gate for each
+      # side, so that its sinks keep the depth of the others. In run 017 a
+      # solver gate's six leaves stood on both sides of u_obs_ram3, and its net
+      # read 81.7 ps at the far leaf's input; branch buffers under such gates
+      # took core_clk's latest arrival from 342.0 to 347.7 ps at the tree stage.
+      set groups [bisect $gate_leaves $::env(CTS_BRANCH_SIZE) Inf 1]
+      foreach group $groups {
+        if {$group eq [lindex $groups 0]} {
+          set cell $gate
+          set input $iterm
+        } else {
+          set cell [clone_gate $gate u_core_clock_gate_clone_$clone_count]
+          incr clone_count
+          set input [$cell findITerm CLK]
+          dict set gate_flops $input {}
+          puts "cts: core_clk clock gate [$gate getName] cloned as [$cell getName], its leaves lying across a macro"
+          foreach item $group {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect [[$cell findITerm GCLK] getNet]
+          }
+        }
+        if {[llength $group] > $::env(CTS_GATE_XL_LEAVES)} {
+          $cell swapMaster [$db findMaster $::env(CTS_CLOCK_GATE_XL)]
+        } elseif {[llength $group] > 2} {
+          $cell swapMaster [$db findMaster $::env(CTS_CLOCK_GATE_LARGE)]
+        }
+        place_clock_cell $cell {*}[centroid $group]
+        lappend region_loads [list $input {*}[centroid $group] 1]
+        lappend branch_units $input
       }
-      place_clock_cell $gate {*}[centroid $gate_leaves]
-      lappend region_loads [list $iterm {*}[centroid $gate_leaves] 1]
-      lappend branch_units $iterm
     } elseif {$iterm in $core_macro_pins} {
       lappend leaves {*}[add_leaves [list $unit]]
     } else {

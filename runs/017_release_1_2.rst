@@ -6,7 +6,7 @@ What ran
 
 A clean clone at 32cc762, with ``build/`` linked to an empty folder, ran
 ``make -j4 signoff SIGNOFF_FLAGS=--record`` once, from 19:57, with no
-interruption. Sign-off ended at 23:33 with SIGNOFF FAIL, and the project's
+interruption. Sign-off ended at 23:29 with SIGNOFF FAIL, and the project's
 target check failed on clock-path slew, so the grade is not released; the
 run's last part, the target check's failing-input demonstrations, was still
 running when this record was written. The flow is that of the
