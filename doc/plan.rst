@@ -653,7 +653,10 @@ read up to 99.4 ps of slew at global route. No leaf or branch groups pins
 that lie on opposite sides of a macro and level with it: in run 006 a leaf
 west of ``u_obs_ram2`` drove three solver flops east of it, and a branch east
 of it fed two leaves west of it round its south end, with up to 109 ps of
-slew (runs/007, where those pins were moved by name). The trunk and region nets carry a rule of double
+slew (runs/007, where those pins were moved by name). A small clock gate
+whose leaves lie across a macro is cloned, one gate for each side on the
+same enable, since in run 017 one such gate's net read 81.7 ps at its far
+leaf. The trunk and region nets carry a rule of double
 spacing at the default width. At double width, detailed routing left
 rect-only markers on M4 and M5 that it did not clear (run 005, first
 detailed route).

@@ -150,12 +150,27 @@ build/oeq/slow_grade/oeq_func.sdc (833.333 ps)``).
 five east of it at x = 224 um, all at y = 29 to 33 um. A gate with at most
 six leaves stands in for a branch buffer at their centroid, and the tree
 stage's macro rule parted leaves and branches but not a gate's own leaves,
-so the gate's net ran from one side of the SRAM to the other. Commit
-43f4002 gives such a gate branch buffers of its own, one group on each
-side, as a gate with more than six leaves already has. On run 017's
-placement the tree stage then made 19 gates drive branch buffers from the
-trunk, against 10; that trial had not finished its repairs when this record
-was written, and no routed layout has the fix yet.
+so the gate's net ran from one side of the SRAM to the other.
+
+Two fixes were tried at the tree stage on run 017's placement
+(``4_place.odb`` of the clone, ``BACKEND_THREADS`` 8 and 14):
+
+* 43f4002 gave such a gate branch buffers of its own, one group on each
+  side, as a gate with more than six leaves has. Nine more gates became
+  trunk gates (19 against 10), and core_clk's latest arrival before repair
+  rose from 342.0 to 347.7 ps (mean 327.5 to 335.5 ps), since the extra stage
+  made the balance pad every other group. Run 017 ended 0.1 ps above its
+  tree stage's figure, so this leaves about 2 ps under the 350 ps limit; the
+  trial was stopped in its repairs.
+* 1597fea clones such a gate instead, one gate for each side on the same
+  clock, enable and test enable, so its sinks keep the depth of the others.
+  It cloned nine gates (``u_solver._3409_`` among them), and before repair
+  core_clk's latest arrival read 344.4 ps (mean 329.9 ps, skew 41.5 ps)
+  against run 017's 342.0 ps, with the worst clock-pin slew at 36.6 ps. The
+  clones add nine loads to their region nets, and the balance follows them.
+  The trial's repairs had not finished when this record was written.
+
+No routed layout has either fix yet.
 
 The netlist checks and the abstract check of ``make signoff`` passed.
 
@@ -183,7 +198,7 @@ What is open
 ------------
 
 * The grade's power and IR drop at sign-off need a workload at 833.333 ps.
-* The clock-path slew miss, whose fix at 43f4002 has been seen only at the
+* The clock-path slew miss, whose fix at 1597fea has been seen only at the
   tree stage.
 * core_clk insertion is 342.1 ps, 7.9 ps under the 350 ps limit (327.0 ps
   in run 014); the macro rule gave the tree 424 leaves against 376.

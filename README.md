@@ -121,9 +121,9 @@ The head has rules in place of the last two (runs/016):
 
 Open on the head's grade (runs/017), besides the two misses above:
 
-* The fix for the clock-path slew miss (43f4002, a clock gate whose leaves
-  lie across a macro drives branch buffers) has been seen at the tree stage
-  only.
+* The fix for the clock-path slew miss (1597fea, a clock gate whose leaves
+  lie across a macro is cloned, one gate for each side) has been seen at
+  the tree stage only.
 * core_clk insertion is 342.1 ps, 7.9 ps under the 350 ps limit, and the
   tree has 424 leaves against 376, since the macro rule regroups leaves
   round the SRAMs; the tree and shift stages insert 12% more hold buffers
