@@ -19,7 +19,8 @@ not released. Its first clean run, run 017 at 32cc762, met setup and hold in
 every mode (+21.3 ps at SS in func and capture) but gave SIGNOFF FAIL on
 power and IR drop, whose workload runs core_clk at the bench's 941.176 ps,
 and missed the clock-path slew target at one pin (81.7 ps against 75 ps at
-SS). Both stand in `signoff/pending` (runs/017).** The block is one flat
+SS). Both stand in `signoff/pending` (runs/017); the head since carries a
+fix for the second, seen at the tree stage only.** The block is one flat
 level, so sign-off's levels item does not apply. The RTL is frozen
 (doc/plan.rst, RTL freeze), and the outline is the one declared at freeze.
 
@@ -40,7 +41,7 @@ The speed grade's work since release 1.1 (runs/015 to runs/017):
   worst -76.2 ps, in the solver's FMA and its operands, the NCO to the
   mixer, the gram lanes and the coefficient stream's ready input; Vt swaps
   alone take it to -52.9 ps (runs/015). Synthesis for 833 ps and the
-  repairs met the grade without an RTL change: -26.1 ps at placement, +6.9 ps
+  repairs met setup at the grade without an RTL change: -26.1 ps at placement, +6.9 ps
   after the tree stage, +21.3 ps at sign-off, with 22.6% SLVT (runs/015,
   runs/017).
 * The fixes that named cells became rules of their stages (runs/016): the
