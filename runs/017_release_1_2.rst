@@ -6,10 +6,9 @@ What ran
 
 A clean clone at 32cc762, with ``build/`` linked to an empty folder, ran
 ``make -j4 signoff SIGNOFF_FLAGS=--record`` once, from 19:57, with no
-interruption. Sign-off ended at 23:29 with SIGNOFF FAIL, and the project's
-target check failed on clock-path slew, so the grade is not released; the
-run's last part, the target check's failing-input demonstrations, was still
-running when this record was written. The flow is that of the
+interruption. Sign-off ended at 23:29 with SIGNOFF FAIL, the project's
+target check failed on clock-path slew, and ``make`` ended at 23:52 with
+status 2, so the grade is not released. The flow is that of the
 stage rules (runs/016) with core_clk at 833.333 ps in the SDC and a
 synthesis target of 833 ps. A first clean run at 72c469a was stopped at the
 tree stage, since its ``design.json`` gave core_clk a period of 0.833333 ns
@@ -140,9 +139,10 @@ The project's checks
    PASS skew_hclk_fast: 32.3 ps (136.7 to 169.0 ps)
    PASS slvt_share: 22.6% (13353 of 59194 standard cells)
 
-The check's demonstration on constraints at 941.176 ps failed it as it
-must (``FAIL core_clk_period_func: 941.176 ps in
-build/oeq/slow_grade/oeq_func.sdc (833.333 ps)``).
+The check's three demonstrations failed it as they must: constraints at
+941.176 ps (``FAIL core_clk_period_func: 941.176 ps in
+build/oeq/slow_grade/oeq_func.sdc (833.333 ps)``), an insertion limit of
+100 ps and a clock-path slew limit of 40 ps.
 
 ``u_core_clock_leaf_319`` is one of six leaves under the clock gate
 ``u_solver._3409_`` (an ICGx8DC). It stands at x = 200.4 um, west of the SRAM
