@@ -97,8 +97,9 @@ figure is from their typical views, and the total adds the specification's
 40.00 mW for the macros as sign-off does.
 
 Not a target: `make ci` took 1,536 s at feace99, 1,370 s at 9d295a7,
-1,429 s at e0d45d8, 1,268 s at a1a00ce, 1,193 s at 81c0d8b and 1,667 s at
-32cc762 beside run 017's placement (clean clones, empty HOME) against an
+1,429 s at e0d45d8, 1,268 s at a1a00ce, 1,193 s at 81c0d8b, 1,667 s at
+32cc762 beside run 017's placement and 1,600 s at 7725a08 (clean clones,
+empty HOME) against an
 aim of 20 minutes, so it stands at the aim with the machine's load deciding
 the side; placement (15 to 17 minutes in CI) is its
 longest part, and trimming it would change the placement that every later
