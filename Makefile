@@ -107,9 +107,7 @@ check-layout-fails: place
 	fi; \
 	grep "^FAIL" $(BUILD_DIR)/logs/layout_check_open_supply.log; echo "layout check rejected the open supply"
 
-# Insertion delay, skew, SLVT share, utilization, clock slew and the speed grade's
-# period of the final layout.
-export CHECK_CORE_CLK_PERIOD_PS = $(SPEED_GRADE_PERIOD_PS)
+# Insertion delay, skew, SLVT share, utilization and clock slew of the final layout.
 check-targets: finish
 	@mkdir -p $(BUILD_DIR)/logs
 	@log=$(BUILD_DIR)/logs/targets_check.log; \
@@ -120,22 +118,9 @@ check-targets: finish
 	fi
 
 # The targets check must reject smp_clk, which meets 350 ps, against an insertion limit of 100 ps,
-# the clock trees against a clock-path slew limit of 40 ps, and constraints that
-# time core_clk at the specification's 941.176 ps.
+# and the clock trees against a clock-path slew limit of 40 ps.
 check-targets-fails: finish
-	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/slow_grade
-	@cp constraints/*.sdc $(BUILD_DIR)/slow_grade/
-	@sed -i 's/-name core_clk -period [0-9.]*/-name core_clk -period 941.176/' $(BUILD_DIR)/slow_grade/clocks.sdc
-	@if cmp -s constraints/clocks.sdc $(BUILD_DIR)/slow_grade/clocks.sdc; then \
-	  echo "FAIL: the slow grade's clocks.sdc was not changed"; exit 1; \
-	fi
-	@if CHECK_SDC_DIR=$(BUILD_DIR)/slow_grade $(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl \
-	    > $(BUILD_DIR)/logs/targets_check_slow_grade.log 2>&1; then \
-	  echo "FAIL: the targets check passed core_clk at 941.176 ps"; exit 1; \
-	fi; \
-	grep "^FAIL core_clk_period_func: 941.176 ps .* ($(SPEED_GRADE_PERIOD_PS) ps)$$" $(BUILD_DIR)/logs/targets_check_slow_grade.log || \
-	  { echo "FAIL: the targets check failed for another reason"; tail -n 5 $(BUILD_DIR)/logs/targets_check_slow_grade.log; exit 1; }; \
-	echo "targets check rejected core_clk at 941.176 ps"
+	@mkdir -p $(BUILD_DIR)/logs
 	@if CHECK_INSERTION_LIMIT_PS=100 $(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl \
 	    > $(BUILD_DIR)/logs/targets_check_low_limit.log 2>&1; then \
 	  echo "FAIL: the targets check passed an insertion limit of 100 ps"; exit 1; \

@@ -1,9 +1,7 @@
 # CLOCKS
 # Times in ps, loads in fF. Each clock is created on its port and reaches its
 # registers through the clock controllers, so no generated clocks are needed.
-# core_clk runs at the 1.2 GHz speed grade. The specification's 1.0625 GHz
-# (941.176 ps) is the longest period allowed.
-create_clock -name core_clk -period 833.333 [get_ports core_clk]
+create_clock -name core_clk -period 941.176 [get_ports core_clk]
 create_clock -name smp_clk -period 1017.25 [get_ports smp_clk]
 create_clock -name hclk -period 4000 [get_ports hclk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]

@@ -38,10 +38,10 @@ foreach functional {core_clk smp_clk hclk} {
 }
 
 # RESET PORTS
-# The resets assert asynchronously and are released through each domain's reset
-# synchronizer, so they take no input delay. The delay from each port to its
-# synchronizer and through the test-mode reset bypass is bounded to one period of
-# the domain clock instead.
+# core_rst_n and smp_rst_n assert asynchronously and are released through each
+# domain's reset synchronizer, so they take no input delay. The delay from each
+# port to its synchronizer and through the test-mode reset bypass is bounded to
+# one period of the domain clock instead.
 # Core reset, one core_clk period.
 set_max_delay $core_clk_period -from [get_ports core_rst_n]
 # No hold check on an asynchronous reset.
@@ -50,7 +50,8 @@ set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 1017.25 -from [get_ports smp_rst_n]
 # No hold check on an asynchronous reset.
 set_false_path -hold -from [get_ports smp_rst_n]
-# Fabric reset, one hclk period.
-set_max_delay 4000 -from [get_ports hresetn]
-# No hold check on an asynchronous reset.
-set_false_path -hold -from [get_ports hresetn]
+# hresetn is an AHB input, timed against hclk. Its core_clk copy is released
+# through a synchronizer of its own, so the path there is bounded to one core_clk
+# period after the input delay, as for core_rst_n.
+# Fabric reset into core_clk, the AHB input delay and one core_clk period.
+set_max_delay [expr {2200 + $core_clk_period}] -from [get_ports hresetn] -to [get_clocks core_clk]

@@ -17,7 +17,10 @@ set_output_delay {*}[at_mean_arrival core_clk] -max 470 $coefficient_outputs
 set_output_delay {*}[at_mean_arrival core_clk] -min 0 $coefficient_outputs
 
 # AHB PORT
-set ahb_inputs [get_ports {hsel hwrite hready haddr* htrans* hsize* hwdata*}]
+# hresetn is released on an hclk edge as AHB-Lite requires, and the slave samples
+# it to hold a transfer in the first cycle after the release, so it is timed as
+# an AHB input.
+set ahb_inputs [get_ports {hresetn hsel hwrite hready haddr* htrans* hsize* hwdata*}]
 set_input_delay {*}[at_mean_arrival hclk] -max 2200 $ahb_inputs
 set_input_delay {*}[at_mean_arrival hclk] -min 0 $ahb_inputs
 set ahb_outputs [get_ports {hreadyout hresp hrdata* irq}]

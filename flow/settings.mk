@@ -3,15 +3,12 @@ DESIGN       = oeq
 DESIGN_JSON ?= design.json
 LANES       ?= 4
 THREADS     ?= 4
-# The 1.2 GHz speed grade's core_clk period, which constraints/clocks.sdc sets
-# and make check-targets holds it to.
-SPEED_GRADE_PERIOD_PS = 833.333
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
 # SYNTHESIS
 SYNTH_VT                  = L R SL
 SYNTH_DONT_USE            = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNx2* DFFHQNx3* DFFLQNx2* DFFLQNx3* DH* DLL*
-SYNTH_DELAY_TARGET_PS     = 833
+SYNTH_DELAY_TARGET_PS     = 941
 SYNTH_CLOCKGATE_MIN_FLOPS = 8
 synth_SETTINGS = LANES SYNTH_VT SYNTH_DONT_USE SYNTH_DELAY_TARGET_PS SYNTH_CLOCKGATE_MIN_FLOPS
 

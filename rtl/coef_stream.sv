@@ -143,7 +143,6 @@ module coef_stream (
   // These flops drive the ports directly. coef_ready reaches them through
   // the load enable only, because it arrives late in the cycle.
   always_ff @(posedge clk) begin
-    done <= 1'b0;
     if (reset | abort) begin
       coef_valid <= 1'b0;
       coef_first <= 1'b0;
@@ -158,10 +157,15 @@ module coef_stream (
         coef_last <= head_valid & head.last;
         coef_enable <= head_valid & head.enable;
       end
-      done <= transfer & coef_last;
     end
     if (load_output)
       coef_data <= head.data;
+  end
+
+  // A beat taken in the cycle of an abort has still left, so done reports a set whose last
+  // beat went out as the abort came.
+  always_ff @(posedge clk) begin
+    done <= ~reset & transfer & coef_last;
   end
 
 endmodule

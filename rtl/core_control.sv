@@ -7,11 +7,12 @@ module core_control (
 
   // Engine channel from hclk
   input  logic         eng_req,
+  input  logic         eng_stop,
   input  logic [2:0]   eng_step,
   input  logic         eng_band,
   input  logic [105:0] eng_config,        // frequency, start_index, fine_delay, frac_delay, band_enable, diag_load
   output logic         eng_ack,
-  output logic         eng_ack_status,
+  output logic         eng_ack_cut,       // the step was stopped before it completed
 
   // Solve channel from hclk
   input  logic         solve_req,
@@ -86,6 +87,7 @@ module core_control (
   logic [1:0]     settle;
   logic           settled;
   logic           eng_req_sync;
+  logic           eng_stop_sync;
   logic           solve_req_sync;
   logic           window_req_sync;
   logic           eng_live;
@@ -97,6 +99,9 @@ module core_control (
   logic           eng_accept;
   logic           eng_done;
   logic           eng_cut;
+  logic           eng_stopped;
+  logic           eng_answer;
+  logic           eng_taken;
   logic [1:0]     eng_stop_count;
   logic [2:0]     step_code;
   logic           eng_active;
@@ -121,6 +126,13 @@ module core_control (
     .reset    (reset),
     .data_in  (eng_req),
     .data_out (eng_req_sync)
+  );
+
+  synchronizer u_eng_stop_sync (
+    .clk      (clk),
+    .reset    (reset),
+    .data_in  (eng_stop),
+    .data_out (eng_stop_sync)
   );
 
   synchronizer u_solve_req_sync (
@@ -161,13 +173,17 @@ module core_control (
                       ((step_code == STEP_EXTRACT) & extract_done) |
                       ((step_code == STEP_GRAM) & gram_done) |
                       ((step_code == STEP_STREAM) & stream_done);
-  assign eng_cut    = (eng_state == CHANNEL_RUN) & (~eng_live | ((step_code == STEP_CAPTURE) & smp_reset_in_core));
+  assign eng_stopped = eng_stop_sync & (step_code == STEP_STREAM);
+  assign eng_cut    = (eng_state == CHANNEL_RUN) & (~eng_live | ((step_code == STEP_CAPTURE) & smp_reset_in_core) | eng_stopped);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       eng_state      <= CHANNEL_IDLE;
       eng_seen_low   <= 1'b0;
       eng_ack        <= 1'b0;
+      eng_ack_cut    <= 1'b0;
+      eng_answer     <= 1'b0;
+      eng_taken      <= 1'b0;
       eng_stop_count <= 2'd0;
       step_code      <= 3'd0;
     end else begin
@@ -187,18 +203,30 @@ module core_control (
           eng_state <= CHANNEL_RUN;
         end
         CHANNEL_RUN: begin
-          if (eng_cut) begin
+          if (eng_done) begin
+            eng_state   <= CHANNEL_ACK;
+            eng_ack     <= 1'b1;
+            eng_ack_cut <= 1'b0;
+          end else if (eng_cut) begin
             eng_state      <= CHANNEL_STOP;
             eng_stop_count <= 2'd3;
-          end else if (eng_done) begin
-            eng_state <= CHANNEL_ACK;
-            eng_ack   <= 1'b1;
+            eng_answer     <= eng_live & eng_stopped;
+            eng_taken      <= 1'b0;
           end
         end
         CHANNEL_STOP: begin
           eng_stop_count <= eng_stop_count - 2'd1;
-          if (eng_stop_count == 2'd1)
-            eng_state <= CHANNEL_IDLE;
+          if (eng_done)
+            eng_taken <= 1'b1;
+          if (eng_stop_count == 2'd1) begin
+            if (eng_answer & eng_live) begin
+              eng_state   <= CHANNEL_ACK;
+              eng_ack     <= 1'b1;
+              eng_ack_cut <= ~(eng_taken | eng_done);
+            end else begin
+              eng_state <= CHANNEL_IDLE;
+            end
+          end
         end
         default: begin
           if (~eng_live) begin
@@ -221,8 +249,6 @@ module core_control (
       step_diag_load   <= eng_config[31:0];
     end
   end
-
-  assign eng_ack_status = 1'b0;
 
   assign capture_start = (eng_state == CHANNEL_START) & (step_code == STEP_CAPTURE);
   assign extract_start = (eng_state == CHANNEL_START) & (step_code == STEP_EXTRACT);

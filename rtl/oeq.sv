@@ -158,10 +158,12 @@ module oeq #(
   logic         arm_overflow;
   logic [31:0]  arm_start_index;
   logic         eng_req;
+  logic         eng_stop;
   logic [2:0]   eng_step;
   logic         eng_band;
   logic [105:0] eng_config;
   logic         eng_ack;
+  logic         eng_ack_cut;
   logic         solve_req;
   logic         solve_band;
   logic [33:0]  solve_config;
@@ -274,13 +276,12 @@ module oeq #(
     .h_reset_sync_in    (h_reset_in_core),
     .smp_reset_in_core  (smp_reset_in_core),
     .eng_req            (eng_req),
+    .eng_stop           (eng_stop),
     .eng_step           (eng_step),
     .eng_band           (eng_band),
     .eng_config         (eng_config),
     .eng_ack            (eng_ack),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .eng_ack_status     (),
-    /* verilator lint_on PINCONNECTEMPTY */
+    .eng_ack_cut        (eng_ack_cut),
     .solve_req          (solve_req),
     .solve_band         (solve_band),
     .solve_config       (solve_config),
@@ -785,10 +786,12 @@ module oeq #(
     .arm_overflow     (arm_overflow),
     .arm_start_index  (arm_start_index),
     .eng_req          (eng_req),
+    .eng_stop         (eng_stop),
     .eng_step         (eng_step),
     .eng_band         (eng_band),
     .eng_config       (eng_config),
     .eng_ack          (eng_ack),
+    .eng_ack_cut      (eng_ack_cut),
     .solve_req        (solve_req),
     .solve_band       (solve_band),
     .solve_config     (solve_config),

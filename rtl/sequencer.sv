@@ -31,10 +31,12 @@ module sequencer (
 
   // Engine channel to core_clk
   output logic         eng_req,
+  output logic         eng_stop,
   output logic [2:0]   eng_step,
   output logic         eng_band,
   output logic [105:0] eng_config,         // frequency, start_index, fine_delay, frac_delay, band_enable, diag_load
   input  logic         eng_ack,
+  input  logic         eng_ack_cut,        // the step was stopped before it completed
 
   // Solve channel to core_clk
   output logic         solve_req,
@@ -97,7 +99,11 @@ module sequencer (
   logic [31:0] start_index_next;
   logic        enter;               // a new step is loaded into its channels
   logic        update_start;
+  logic        core_reset_edge;
+  logic        stop_request;
+  logic        stop_answered;
   logic        stop;
+  logic        stream_stop;
   logic        finished;
 
   // Channels
@@ -160,12 +166,20 @@ module sequencer (
   end
 
   // UPDATE EVENTS
-  assign update_start   = start & (state == IDLE);
-  assign stop           = (state != IDLE) & (abort | (core_reset_in_h & ~core_reset_last) | (smp_reset_in_h & ~smp_reset_last));
-  assign eng_ack_seen   = eng_req & eng_ack_sync;
-  assign solve_ack_seen = solve_req & solve_ack_sync;
-  assign arm_ack_seen   = arm_req & arm_ack_sync;
-  assign finished       = (eng_complete | eng_ack_seen) & (solve_complete | solve_ack_seen) & (arm_complete | arm_ack_seen);
+  assign update_start    = start & (state == IDLE);
+  assign core_reset_edge = (state != IDLE) & core_reset_in_h & ~core_reset_last;
+  assign stop_request    = (state != IDLE) & (abort | (smp_reset_in_h & ~smp_reset_last));
+  assign eng_ack_seen    = eng_req & eng_ack_sync;
+  assign solve_ack_seen  = solve_req & solve_ack_sync;
+  assign arm_ack_seen    = arm_req & arm_ack_sync;
+  assign finished        = (eng_complete | eng_ack_seen) & (solve_complete | solve_ack_seen) & (arm_complete | arm_ack_seen);
+
+  // Once the stream request is out, only core_clk knows whether the actuator has taken the
+  // last beat. An ABORT or a sample reset then asks the core to stop the stream, and the
+  // update ends on the core's acknowledge, which tells a cut set from a whole one.
+  assign stop_answered   = (state == STREAM) & eng_req;
+  assign stop            = core_reset_edge | (stop_request & ~stop_answered);
+  assign stream_stop     = stop_request & stop_answered;
 
   // UPDATE ORDER
   always_comb begin
@@ -237,10 +251,15 @@ module sequencer (
           end
         end
         default: begin
-          state_next  = IDLE;
-          enter       = 1'b0;
-          done_next   = 1'b1;
-          update_done = 1'b1;
+          state_next = IDLE;
+          enter      = 1'b0;
+          if (eng_ack_cut) begin
+            aborted_next = 1'b1;
+            update_error = 1'b1;
+          end else begin
+            done_next   = 1'b1;
+            update_done = 1'b1;
+          end
         end
       endcase
     end
@@ -288,6 +307,7 @@ module sequencer (
     if (reset) begin
       eng_wait         <= 1'b0;
       eng_req          <= 1'b0;
+      eng_stop         <= 1'b0;
       eng_complete     <= 1'b0;
       eng_step         <= IDLE;
       eng_band         <= 1'b0;
@@ -296,7 +316,10 @@ module sequencer (
       if (stop | (state_next == IDLE)) begin
         eng_wait     <= 1'b0;
         eng_req      <= 1'b0;
+        eng_stop     <= 1'b0;
         eng_complete <= 1'b0;
+      end else if (stream_stop) begin
+        eng_stop <= 1'b1;
       end else if (enter & (state_next == SOLVE)) begin
         eng_req      <= 1'b0;
         eng_complete <= 1'b1;

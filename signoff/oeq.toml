@@ -81,10 +81,10 @@ reason = "in functional mode scan_out carries the last flop of each chain and no
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_sequencer.arm_req", "u_sequencer.eng_req", "u_sequencer.solve_req", "u_register_file.window_req",
+from = ["u_sequencer.arm_req", "u_sequencer.eng_req", "u_sequencer.eng_stop", "u_sequencer.solve_req", "u_register_file.window_req",
         "u_capture_front.u_arm_receiver.arm_ack", "u_core_control.eng_ack", "u_core_control.solve_ack", "u_core_control.window_ack",
         "u_fifo_obs.write_gray", "u_fifo_obs.read_gray", "u_fifo_ref.write_gray", "u_fifo_ref.read_gray"]
-reason = "four-phase request and acknowledge of each step, and the FIFOs' Gray pointers"
+reason = "four-phase request and acknowledge of each step, the stream's stop request, and the FIFOs' Gray pointers"
 
 [[crossing]]
 scheme = "reset"
@@ -110,7 +110,7 @@ scheme = "other"
 modes = ["func"]
 from = ["hresetn"]
 to = ["u_ahb_slave.held", "u_ahb_slave.hreadyout"]
-reason = "AHB-Lite releases hresetn on an hclk edge, so the slave samples it as a plain input to hold an address phase that arrives in the first cycle after the release"
+reason = "AHB-Lite releases hresetn on an hclk edge, and the SDC gives hresetn the AHB inputs' input delay, so setup and hold of these two flops are timed against hclk in every mode"
 
 [[crossing]]
 scheme = "qualified"
@@ -122,5 +122,5 @@ reason = "step code and configuration, held while the request is high and copied
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_capture_front.arm_start_index", "u_capture_front.arm_overflow", "u_core_control.solve_fail", "u_core_control.window_data"]
+from = ["u_capture_front.arm_start_index", "u_capture_front.arm_overflow", "u_core_control.eng_ack_cut", "u_core_control.solve_fail", "u_core_control.window_data"]
 reason = "results held while the acknowledge is high and read on the synchronized acknowledge"

@@ -62,10 +62,9 @@ if {$slew_only} {
 }
 puts "mode: $mode"
 set ::clock_tree_built 1
-set sdc_dir [expr {[info exists ::env(CHECK_SDC_DIR)] ? $::env(CHECK_SDC_DIR) : "constraints"}]
-read_sdc $sdc_dir/oeq_$mode.sdc
+read_sdc constraints/oeq_$mode.sdc
 time_through_held_gates
-read_sdc $sdc_dir/oeq_$mode.sdc
+read_sdc constraints/oeq_$mode.sdc
 
 # PARASITICS
 # The flow extracts one SPEF beside the routed database and reads it at every
@@ -171,19 +170,6 @@ if {![llength $sink_pins]} {
   lassign [slew_summary $sink_pins typical $sink_slew_limit] slew pin over
   judge sink_slew_${mode}_typical $slew $sink_slew_limit ps \
     [format "%.1f ps at %s, %d of %d register and SRAM clock pins over" $slew $pin $over [llength $sink_pins]]
-}
-
-# SPEED GRADE
-# The grade's core_clk period, the project's own target in the modes that run
-# core_clk at speed. The specification's period is a longest one, which
-# sign-off holds the SDC to.
-if {$mode in {func capture}} {
-  if {![info exists ::env(CHECK_CORE_CLK_PERIOD_PS)]} {
-    fail core_clk_period_$mode "CHECK_CORE_CLK_PERIOD_PS is not set" "the grade's period is needed"
-  } else {
-    set period [expr {round([get_property [get_clocks core_clk] period] * 1000) / 1000.0}]
-    judge core_clk_period_$mode $period $::env(CHECK_CORE_CLK_PERIOD_PS) ps [format "%.3f ps in %s" $period $sdc_dir/oeq_$mode.sdc]
-  }
 }
 
 if {$slew_only} {

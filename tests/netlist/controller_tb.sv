@@ -3,7 +3,7 @@
 
 module controller_tb;
 
-  localparam real CORE_PERIOD = 833.333;
+  localparam real CORE_PERIOD = 941.176;
   localparam real SMP_PERIOD  = 1017.25;
   localparam real HCLK_PERIOD = 4000.0;
   localparam real SCAN_PERIOD = 10000.0;
