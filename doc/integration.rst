@@ -139,10 +139,11 @@ Resets
 ------
 
 core_rst_n, smp_rst_n and hresetn assert asynchronously and are released
-through each domain's synchronizer. Every reset must be held for at least 8
-hclk periods (32 ns) with all three functional clocks running, and no clock
-may be stopped while a reset is released. In test mode the synchronizers pass
-the raw resets.
+through each domain's synchronizer. hresetn must be released on a rising
+edge of hclk, within the AHB inputs' 2,200 ps input delay. Every reset must
+be held for at least 8 hclk periods (32 ns) with all three functional clocks
+running, and no clock may be stopped while a reset is released. In test mode
+the synchronizers pass the raw resets.
 
 Coefficient stream
 ------------------
@@ -163,6 +164,9 @@ Test
 * scan_en changes only while scan_clk is low.
 * In a capture window the controller selected by test_domain gives exactly
   two functional pulses after scan_en falls. 2'b11 and 2'b00 select none.
+* After scan_en falls, scan_en and scan_clk stay low for at least 7 ns, in
+  which the selected controller gives its two pulses, and the resets,
+  test_domain and the AHB inputs do not change in that time.
 * The 16 scan chains run from scan_in[i] to scan_out[i]. Placement stitches
   them by location, the tree stage puts each domain's run of a chain in
   leaf order, and the flow writes the final order to ``scan_chains.txt``.

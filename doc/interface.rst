@@ -56,7 +56,7 @@ Ports
      - in
      - 1
      -
-     - core clock, 1.2 GHz in this grade (at most 941.176 ps by the specification)
+     - 1.0625 GHz core clock
    * - core_rst_n
      - in
      - 1
@@ -100,8 +100,8 @@ Ports
    * - hresetn
      - in
      - 1
-     - async
-     - fabric reset, active low
+     - hclk
+     - fabric reset, active low, asserted asynchronously and released synchronously to hclk
    * - hsel, haddr[11:0], htrans[1:0], hwrite, hsize[2:0], hwdata[31:0], hready
      - in
      -
@@ -152,21 +152,26 @@ Sample interface
 A sample is taken in every smp_clk cycle in which its valid is high. The
 observation stream runs at up to one sample per cycle and the reference
 stream at one pair per four cycles or slower. Samples are ignored while the
-block is not capturing and while smp_rst_n, or the synchronized copy of
-another domain's reset, is asserted.
+block is not capturing, while smp_rst_n or the synchronized copy of another
+domain's reset is asserted, and in the first two or three smp_clk cycles
+after smp_rst_n rises.
 
 Capture begins at the first ref_valid at or after a trigger that arrives
-while the block is armed. A trigger before the arm, or a second trigger in the
-same update, is ignored. The reference capture takes 1,024 pairs from that
-cycle on. The observation capture skips ``DELAY_COARSE`` samples, counted from
-the first obs_valid at or after the start cycle, and then takes 4,096. The
-capture ends when both counts are reached.
+while the block is armed. trigger is sampled in every smp_clk cycle while the
+block is armed, so a trigger held high across the arm starts the capture. A
+trigger that falls before the arm, or a second trigger in the same update, is
+ignored. The block is armed within 8 hclk cycles after the write to
+CONTROL.START completes, or within 10 if that write completes within 2 hclk
+cycles after the previous update ends. The reference capture takes 1,024
+pairs from that cycle on. The observation capture skips ``DELAY_COARSE``
+samples, counted from the first obs_valid at or after the start cycle, and
+then takes 4,096. The capture ends when both counts are reached.
 
-The observation samples are numbered from 0 at the first obs_valid after
-smp_rst_n is released. The number of the first captured observation sample
-is read from ``CAPTURE_INDEX``. Each band's NCO phase at captured sample i is
-the band's frequency word times (``CAPTURE_INDEX`` + i), so an unchanged path
-gives the same coefficients whenever the trigger comes.
+The observation samples are numbered from 0 at the first obs_valid that the
+block takes after smp_rst_n is released. The number of the first captured
+observation sample is read from ``CAPTURE_INDEX``. Each band's NCO phase at
+captured sample i is the band's frequency word times (``CAPTURE_INDEX`` + i),
+so an unchanged path gives the same coefficients whenever the trigger comes.
 
 Coefficient stream
 ------------------
@@ -182,18 +187,21 @@ of a disabled band, whose data are zero. The actuator restarts its index at
 coef_first, discards a partial set, and applies a set only at coef_last.
 
 An update in which an enabled band fails its pivot test, or that ends with
-overflow or abort, streams nothing. A core reset, an hresetn or an ABORT
-during a set drops coef_valid within 3 core cycles, possibly mid-set. That set
-is never resumed. coef_ready may be held low for any time, and the update
-waits.
+overflow or with an abort before the stream step, streams nothing. A core
+reset or an hresetn during a set drops coef_valid within 3 core cycles,
+possibly mid-set. An ABORT drops it within 3 core cycles after the ABORT write
+completes, and an smp_rst_n drops it within one hclk cycle and 3 core cycles.
+That set is never resumed. coef_ready may be held low for any time, and the
+update waits.
 
 AHB-Lite slave
 --------------
 
 The slave answers word transfers (hsize = 3'b010) at word-aligned addresses.
-Registers answer with no wait state. A read of the memory window inserts wait
-states while the word is fetched from core_clk. Every ERROR response takes
-the usual two cycles.
+Registers answer with no wait state. A register transfer whose address phase
+falls in the first two hclk cycles after hresetn rises gets up to two wait
+states. A read of the memory window inserts wait states while the word is
+fetched from core_clk. Every ERROR response takes the usual two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -217,6 +225,8 @@ the usual two cycles.
 
 A solve RAM is owned from the request of a Gram, solve or stream step that
 uses it until that step's acknowledge has fallen. The stream step owns both.
+A solve RAM stays owned for up to 4 hclk cycles after STATUS first shows the
+end of an update, and a window read in that time gets ERROR.
 A window read is decided in its address phase, so a read that starts before
 a step and a step request that follows wait for each other in that order. The
 window read finishes first, and the step request is held until then.
@@ -316,7 +326,7 @@ Registers
      - CAPTURE_INDEX
      - RO
      - 0
-     - [31:0] number of the first captured observation sample of the last capture
+     - [31:0] number of the first captured observation sample of the last completed capture
    * - 0x044
      - WINDOW_BAND
      - RW
@@ -328,9 +338,12 @@ Registers
      -
      - solve RAM word j: real part at 0x800 + 8j, imaginary part at 0x804 + 8j
 
+Bits outside the listed fields read as 0, and writes to them are ignored.
+
 STATUS.STEP gives the step in progress: 0 idle, 1 capture, 2 extract, 3 Gram,
-4 solve (solve band 1 alone), 5 stream. While Gram band 1 and solve band 0 run
-together it shows 3.
+4 solve (a band solved alone), 5 stream. While Gram band 1 and solve band 0 run
+together it shows 3. FAIL0 and FAIL1 are set when their band's solve fails,
+and can show while BUSY is still 1.
 
 Update sequence
 ~~~~~~~~~~~~~~~
@@ -362,15 +375,24 @@ An update ends in exactly one of these ways, after which BUSY is 0:
      - OVERFLOW
      - ERROR
      - none
-   * - CONTROL.ABORT, core_rst_n or smp_rst_n
+   * - CONTROL.ABORT or smp_rst_n before the set's last beat is taken, or core_rst_n
      - ABORTED
      - ERROR
      - none, or cut short
 
 A band that fails still lets the other band's Gram and solve run, so both
 FAIL bits are known at the end. UPDATE_COUNT counts updates that end with DONE.
-irq is high while (IRQ_STATUS and IRQ_ENABLE) is not zero. CONTROL.ABORT ends
-an update in progress at once. It is ignored when the block is idle.
+irq is high while (IRQ_STATUS and IRQ_ENABLE) is not zero.
+
+In every step but the stream step, CONTROL.ABORT ends the update when its
+write completes, and smp_rst_n ends it at the next hclk edge after it is
+asserted. In the stream step (STATUS.STEP 5), an ABORT or smp_rst_n cuts the
+stream, and the update ends within 8 hclk cycles after the ABORT write
+completes or smp_rst_n is asserted. BUSY stays 1 with STEP 5 until then. The
+update ends with DONE (IRQ_STATUS.DONE, UPDATE_COUNT + 1) if the actuator had
+already taken the beat with coef_last, and with ABORTED otherwise. ABORT is
+ignored when the block is idle, and a further ABORT is ignored while a stream
+step ends.
 
 Resets
 ------
@@ -385,7 +407,7 @@ Resets
    * - smp_rst_n
      - disarmed, sample counter to 0
      - FIFOs flushed, capture step aborted
-     - update ends with ABORTED
+     - update ends as on CONTROL.ABORT
    * - core_rst_n
      - FIFOs flushed, capture aborted
      - all engines idle, coef_valid low
@@ -398,9 +420,9 @@ Resets
 Every reset must be held asserted for at least 8 hclk periods (32 ns) with all
 three functional clocks running. After a reset ends, the AHB slave accepts a
 transfer in the first hclk cycle, and the block accepts START at once. An
-update started within 8 hclk cycles of the end of core_rst_n or smp_rst_n
-waits until that domain is out of reset, since the step request is accepted
-only then.
+update started while core_rst_n or smp_rst_n is asserted, or within 8 hclk
+cycles of its end, waits until that domain is out of reset, since the step
+request is accepted only then.
 
 While core_rst_n is asserted coef_valid is low, and while hresetn is asserted
 hreadyout is high, hresp is OKAY, hrdata is 0 and irq is low.
@@ -414,7 +436,10 @@ The hclk mux is a plain mux, so the change can cut one hclk phase short, and
 those pulses clear any flop that it upset. scan_en must change only while
 scan_clk is low. In capture mode the clock controller of the
 domain chosen by test_domain passes exactly two functional-frequency pulses
-after scan_en falls. test_domain = 2'b11 or 2'b00 passes none.
+after scan_en falls. test_domain = 2'b11 or 2'b00 passes none. After scan_en
+falls, scan_en and scan_clk must stay low for at least 7 ns, in which the
+selected controller passes its two pulses, and the resets, test_domain and
+the AHB inputs must not change in that time.
 test_domain must change only while scan_en is 1 or while all three resets
 are asserted.
 

@@ -9,10 +9,7 @@ band, solves it in FP32 by Cholesky factorization, and streams 2 x 20 complex
 coefficients to the DPD actuator. The front-end chip carries four copies, one
 per transmit chain.
 
-The block is one flat level in ASAP7. The specification asks for core_clk at
-1.0625 GHz at the slow corner, and release 1.1 is signed off there. The head
-builds a faster speed grade, core_clk at 1.2 GHz (833.333 ps) in func and
-capture mode, with every other figure as the specification gives it.
+The block is one flat level in ASAP7, timed at 1.0625 GHz at the slow corner.
 What the ports and registers show is specified in the interface notes
 (Bekasi-OEQ interface, all sections). This note gives the function, the
 arithmetic that the reference model and the RTL share bit for bit, the
@@ -29,7 +26,7 @@ Clocks and modes
      - setup / hold uncertainty
      - registers
    * - core_clk
-     - 833.333 ps (1.2 GHz grade), at most 941.176 ps (1.0625 GHz)
+     - 941.176 ps (1.0625 GHz)
      - 28 / 8 ps
      - engines, capture writer, SRAMs, FIFO read side
    * - smp_clk
@@ -117,7 +114,8 @@ into it:
   flushed on both sides, and the sequencer ends the update with
   ``STATUS.ABORTED`` and the error interrupt.
 * smp_rst_n alone: the capture stops, both FIFOs are flushed on both sides,
-  and the sequencer ends the update the same way.
+  and the sequencer ends the update the same way. In the stream step it stops
+  the stream as an ABORT does (Step handshake).
 * hresetn alone: every step request falls, so the core aborts the step in
   progress (coef_valid falls within the stream) and the sample side disarms.
   All registers return to their reset values.
@@ -203,14 +201,25 @@ acknowledge aborts the step, and no acknowledge follows. The sequencer raises
 the arm request 4 hclk cycles after the capture request, so the capture writer
 is draining before the first sample can reach a FIFO.
 
+The stream step is stopped in another way, because only core_clk knows
+whether the actuator has taken the beat with coef_last. On an ABORT or an
+smp_rst_n in that step the sequencer keeps the request high and raises a stop
+request (eng_stop), which the core synchronizes like the others. The core
+cuts the stream, waits three cycles for a beat that left in the cycle of the
+cut, and then acknowledges with eng_ack_cut held beside the acknowledge, high
+for a cut set and low for a whole one. A set that completes before the cut
+is acknowledged as whole. The update ends with DONE or ABORTED on that
+acknowledge, so BUSY stays 1 for the few hclk cycles that it takes.
+
 Capture
 ~~~~~~~
 
 The arm command carries the coarse delay S (``DELAY_COARSE``, 0 to 4,095
 observation samples). capture_front counts every observation sample
 (obs_valid) since smp_rst_n was released, in a 32-bit wrapping counter. Once
-armed, it waits for trigger. A trigger before the arm is ignored, and so is a
-second trigger. Capture starts at the first ref_valid at or after the trigger
+armed, it samples trigger in every smp_clk cycle, so a trigger held high
+across the arm starts the capture. A trigger that falls before the arm is
+ignored, and so is a second trigger. Capture starts at the first ref_valid at or after the trigger
 cycle, so reference sample k always meets the same observation samples,
 whichever ref_valid phase the trigger falls on.
 

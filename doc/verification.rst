@@ -684,8 +684,7 @@ Clock controllers
 ~~~~~~~~~~~~~~~~~
 
 The controller check runs on the full synthesized netlist, not on
-``clock_controller`` alone, with core_clk at the speed grade's 833.333 ps,
-since the capture pulses run at the functional period. It watches pin Y of
+``clock_controller`` alone. It watches pin Y of
 ``u_core_clock_controller.u_mux.u_cell``, ``u_smp_clock_controller.u_mux.u_cell``
 and ``u_hclk_mux.u_cell`` by hierarchical name and sorts every pulse by its
 high phase:
