@@ -203,7 +203,7 @@ module core_control (
           eng_state <= CHANNEL_RUN;
         end
         CHANNEL_RUN: begin
-          if (eng_done) begin
+          if (eng_done & eng_live) begin
             eng_state   <= CHANNEL_ACK;
             eng_ack     <= 1'b1;
             eng_ack_cut <= 1'b0;

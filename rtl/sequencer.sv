@@ -87,6 +87,8 @@ module sequencer (
   logic        overflow;
   logic        aborted;
   logic [31:0] start_index;
+  logic        core_reset_seen;     // one registered copy, so every use sees the same assertion
+  logic        smp_reset_seen;
   logic        core_reset_last;
   logic        smp_reset_last;
 
@@ -167,8 +169,8 @@ module sequencer (
 
   // UPDATE EVENTS
   assign update_start    = start & (state == IDLE);
-  assign core_reset_edge = (state != IDLE) & core_reset_in_h & ~core_reset_last;
-  assign stop_request    = (state != IDLE) & (abort | (smp_reset_in_h & ~smp_reset_last));
+  assign core_reset_edge = (state != IDLE) & core_reset_seen & ~core_reset_last;
+  assign stop_request    = (state != IDLE) & (abort | (smp_reset_seen & ~smp_reset_last));
   assign eng_ack_seen    = eng_req & eng_ack_sync;
   assign solve_ack_seen  = solve_req & solve_ack_sync;
   assign arm_ack_seen    = arm_req & arm_ack_sync;
@@ -274,6 +276,8 @@ module sequencer (
       overflow        <= 1'b0;
       aborted         <= 1'b0;
       start_index     <= '0;
+      core_reset_seen <= 1'b0;
+      smp_reset_seen  <= 1'b0;
       core_reset_last <= 1'b0;
       smp_reset_last  <= 1'b0;
     end else begin
@@ -284,8 +288,10 @@ module sequencer (
       overflow        <= overflow_next;
       aborted         <= aborted_next;
       start_index     <= start_index_next;
-      core_reset_last <= core_reset_in_h;
-      smp_reset_last  <= smp_reset_in_h;
+      core_reset_seen <= core_reset_in_h;
+      smp_reset_seen  <= smp_reset_in_h;
+      core_reset_last <= core_reset_seen;
+      smp_reset_last  <= smp_reset_seen;
     end
   end
 
@@ -301,7 +307,7 @@ module sequencer (
   // Solve RAM ownership starts one cycle ahead of the request, so a window read decided in
   // the same cycle finishes first and one decided later is refused.
   assign eng_owner = (eng_step == STEP_STREAM) ? 2'b11 : (eng_step == STEP_GRAM) ? {eng_band, ~eng_band} : 2'b00;
-  assign eng_raise = eng_wait & ~eng_ack_sync & ~core_reset_in_h & ~((eng_step == STEP_CAPTURE) & smp_reset_in_h) & ~|(eng_owner & window_busy);
+  assign eng_raise = eng_wait & ~eng_ack_sync & ~core_reset_seen & ~((eng_step == STEP_CAPTURE) & smp_reset_seen) & ~|(eng_owner & window_busy);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -357,7 +363,7 @@ module sequencer (
   // Solve band 0 runs beside Gram band 1, and a solve step alone takes the band in turn.
   assign uses_solve  = (state_next == SOLVE) | ((state_next == GRAM) & band_next & shadow_band_enable[0]);
   assign solve_owner = {solve_band, ~solve_band};
-  assign solve_raise = solve_wait & ~solve_ack_sync & ~core_reset_in_h & ~|(solve_owner & window_busy);
+  assign solve_raise = solve_wait & ~solve_ack_sync & ~core_reset_seen & ~|(solve_owner & window_busy);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -398,7 +404,7 @@ module sequencer (
   // ARM CHANNEL
   // The arm request follows the capture request by 4 cycles, so the capture writer is
   // already draining when the first sample can reach a FIFO.
-  assign arm_raise = arm_wait & (arm_delay == 2'd0) & ~arm_ack_sync & ~smp_reset_in_h;
+  assign arm_raise = arm_wait & (arm_delay == 2'd0) & ~arm_ack_sync & ~smp_reset_seen;
 
   always_ff @(posedge clk) begin
     if (reset) begin
