@@ -5,7 +5,9 @@ The plan was reviewed against the requirements by readers who had no part in
 writing it. They worked concrete cases through it: area and pin counts
 against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. A second reading of the plan
-added the cases R1 to R5. Each row gives the failing case, its severity, the
+added the cases R1 to R5, and the stop of the stream step (Bekasi-OEQ plan,
+Step handshake) was reviewed the same way when it was added, with the cases
+S1 to S5. Each row gives the failing case, its severity, the
 fix now in the specification, and the test or run that covers it. Bench runs
 are named as ``+test=NAME`` of the top-level testbench.
 
@@ -171,3 +173,47 @@ are named as ``+test=NAME`` of the top-level testbench.
        coef_enable low on them.
      - bench runs ``resets_smp`` (band 1 disabled) and ``ahb`` (band 0
        disabled)
+   * - S1
+     - serious
+     - core_rst_n asserts core_reset_in_h asynchronously. Sampled by several
+       hclk flops at once, its edge could be taken by core_reset_last and
+       missed by the stop logic. In the stream step the core was then reset
+       under a request that stayed high and never took it again, so the
+       stop request found no running channel and the update stayed BUSY.
+     - The sequencer reads each foreign reset through one flop, and the
+       edge, the stop and the request raises all use that copy.
+     - a simulation with the split forced on the old and new sequencer (not
+       kept), since no bench run can produce it
+   * - S2
+     - moderate
+     - The same split on smp_reset_in_h in the stream step left eng_stop low
+       and the stream uncut past the 8 hclk cycles, and a set taken later
+       ended DONE.
+     - As S1.
+     - as S1
+   * - S3
+     - minor
+     - With done ahead of a cut in the core's channel, a step whose request
+       had fallen in the cycle of its done was acknowledged for one core
+       cycle, against the rule that no acknowledge follows a fallen request.
+     - Done wins only while the request is up. The stream stop keeps its
+       request up, so a set that completes before the cut is still
+       acknowledged as whole.
+     - unit bench ``core_control_unit``
+   * - S4
+     - minor
+     - An ABORT's eng_stop meeting the first core edge inside its setup
+       window drops coef_valid at the fourth core edge after the write, not
+       within 3 core cycles.
+     - The interface gives 4 core cycles after the write, and two hclk
+       cycles and 4 core cycles after smp_rst_n.
+     - bench limits ``DROP_ABORT`` and ``DROP_SMP_RESET``
+   * - S5
+     - minor
+     - core_rst_n after the actuator has taken the last beat, before the
+       acknowledge reaches hclk, ends the update ABORTED with the set
+       applied, which the stream-step rule did not say.
+     - The interface states that core_rst_n ends the update ABORTED in
+       every step, even after the last beat.
+     - no run, since it needs core_rst_n within a few hclk cycles after the
+       last beat

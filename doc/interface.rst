@@ -189,8 +189,8 @@ coef_first, discards a partial set, and applies a set only at coef_last.
 An update in which an enabled band fails its pivot test, or that ends with
 overflow or with an abort before the stream step, streams nothing. A core
 reset or an hresetn during a set drops coef_valid within 3 core cycles,
-possibly mid-set. An ABORT drops it within 3 core cycles after the ABORT write
-completes, and an smp_rst_n drops it within one hclk cycle and 3 core cycles.
+possibly mid-set. An ABORT drops it within 4 core cycles after the ABORT write
+completes, and an smp_rst_n drops it within two hclk cycles and 4 core cycles.
 That set is never resumed. coef_ready may be held low for any time, and the
 update waits.
 
@@ -385,12 +385,14 @@ FAIL bits are known at the end. UPDATE_COUNT counts updates that end with DONE.
 irq is high while (IRQ_STATUS and IRQ_ENABLE) is not zero.
 
 In every step but the stream step, CONTROL.ABORT ends the update when its
-write completes, and smp_rst_n ends it at the next hclk edge after it is
+write completes, and smp_rst_n ends it at the second hclk edge after it is
 asserted. In the stream step (STATUS.STEP 5), an ABORT or smp_rst_n cuts the
 stream, and the update ends within 8 hclk cycles after the ABORT write
 completes or smp_rst_n is asserted. BUSY stays 1 with STEP 5 until then. The
 update ends with DONE (IRQ_STATUS.DONE, UPDATE_COUNT + 1) if the actuator had
-already taken the beat with coef_last, and with ABORTED otherwise. ABORT is
+already taken the beat with coef_last, and with ABORTED otherwise. core_rst_n
+ends the update with ABORTED at the second hclk edge after it is asserted, in
+every step, even when the actuator has taken the set's last beat. ABORT is
 ignored when the block is idle, and a further ABORT is ignored while a stream
 step ends.
 

@@ -107,8 +107,9 @@ In test mode the synchronizer is bypassed and the reset port drives the
 domain directly.
 
 Each domain also carries a synchronized copy of the other two domains'
-resets. A reset of one domain alone therefore aborts all work that crosses
-into it:
+resets. A copy asserts asynchronously, so the sequencer reads each through
+one more flop before its edge, its stop and its request raises use it. A
+reset of one domain alone therefore aborts all work that crosses into it:
 
 * core_rst_n alone: the core engines stop, coef_valid falls, both FIFOs are
   flushed on both sides, and the sequencer ends the update with
