@@ -30,6 +30,7 @@ seed: $(BUILD)/seed_vectors.txt
 	$(BUILD)/rsqrt_seed_obj/Vrsqrt_seed_tb +vectors=$(BUILD)/seed_vectors.txt
 
 coef:
+	mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --top-module coef_stream_tb -Mdir $(BUILD)/coef_stream_obj \
 	  coef_stream_tb.sv $(RTL)/coef_stream.sv
 	$(BUILD)/coef_stream_obj/Vcoef_stream_tb
@@ -47,19 +48,21 @@ solver_lint:
 	TMPDIR=/tmp yosys -q -p "read_slang --top coef_stream $(RTL)/coef_stream.sv; hierarchy -check -top coef_stream"
 
 # AHB SIDE AND CORE CONTROL
-HSIDE := $(ROOT)/build/hside
+HSIDE := $(BUILD)/hside
 
 .PHONY: ahb_register sequencer_unit core_control_unit hside
 
 hside: ahb_register sequencer_unit core_control_unit
 
 ahb_register:
+	mkdir -p $(HSIDE)
 	verilator $(VERILATOR_FLAGS) --top-module ahb_register_tb -Mdir $(HSIDE)/ahb_register_obj \
 	  ahb_register_tb.sv $(RTL)/ahb_slave.sv $(RTL)/register_file.sv $(RTL)/core_control.sv \
 	  $(RTL)/synchronizer.sv $(RTL)/reset_sync.sv
 	cd $(ROOT) && $(HSIDE)/ahb_register_obj/Vahb_register_tb
 
 sequencer_unit:
+	mkdir -p $(HSIDE)
 	verilator $(VERILATOR_FLAGS) --top-module sequencer_tb -Mdir $(HSIDE)/sequencer_obj \
 	  sequencer_tb.sv stub_engine.sv $(RTL)/sequencer.sv $(RTL)/core_control.sv $(RTL)/arm_receiver.sv \
 	  $(RTL)/synchronizer.sv $(RTL)/reset_sync.sv
@@ -164,6 +167,7 @@ gram_engine: $(GRAM)/cases.txt
 	test $$failed -eq 0 && test $$passed -gt 0
 
 core_control_unit:
+	mkdir -p $(HSIDE)
 	verilator $(VERILATOR_FLAGS) --top-module core_control_tb -Mdir $(HSIDE)/core_control_obj \
 	  core_control_tb.sv stub_engine.sv $(RTL)/core_control.sv $(RTL)/synchronizer.sv
 	cd $(ROOT) && $(HSIDE)/core_control_obj/Vcore_control_tb

@@ -1,4 +1,4 @@
-// Testbench of coef_stream: 40 beats under random back-pressure, disabled bands and an abort.
+// Testbench of coef_stream: 40 beats under random back-pressure, disabled bands and aborts.
 `timescale 1ns / 1ps
 
 module coef_stream_tb;
@@ -117,6 +117,60 @@ module coef_stream_tb;
     end
   endtask
 
+  // Runs a set with coef_ready high and aborts in the cycle that offers the last beat, which
+  // is taken there or held by coef_ready low. done must follow the transfer alone.
+  task automatic abort_at_last(input logic taken);
+    int    cycles;
+    string which;
+    which = "held";
+    if (taken)
+      which = "taken";
+
+    band_enable <= 2'b11;
+    ready_percent <= 100;
+    beat <= 0;
+    done_count <= 0;
+    @(posedge clk);
+    start <= 1'b1;
+    @(posedge clk);
+    start <= 1'b0;
+
+    cycles = 0;
+    do begin
+      @(posedge clk);
+      #0.1;
+      cycles++;
+      if (!taken && coef_valid && beat == 38)
+        ready_percent = 0;
+    end while (!(coef_valid && coef_last && coef_ready == taken) && cycles < 5000);
+
+    abort = 1'b1;
+    abort_seen <= 1'b1;
+    @(posedge clk);
+    #0.1;
+    abort = 1'b0;
+
+    if (done !== taken) begin
+      errors++;
+      $display("ERROR: abort with the last beat %s: done %b", which, done);
+    end
+    repeat (10) begin
+      @(posedge clk);
+      #0.1;
+      if (coef_valid || done) begin
+        errors++;
+        $display("ERROR: activity after an abort at the last beat");
+      end
+    end
+    if (beat != (taken ? 40 : 39) || done_count != int'(taken)) begin
+      errors++;
+      $display("ERROR: abort with the last beat %s: %0d beats, %0d done pulses", which, beat, done_count);
+    end
+    $display("abort with the last beat %s: %0d beats, %0d done pulses", which, beat, done_count);
+    abort_seen <= 1'b0;
+    ready_percent <= 100;
+  endtask
+
   int passed = 0;
   int failed = 0;
 
@@ -178,6 +232,16 @@ module coef_stream_tb;
       passed++;
     else
       failed++;
+
+    // abort in the cycle of the last beat, taken and held
+    for (int taken = 1; taken >= 0; taken--) begin
+      errors_before = errors;
+      abort_at_last(taken[0]);
+      if (errors == errors_before)
+        passed++;
+      else
+        failed++;
+    end
 
     $display("coef_stream: %0d errors", errors);
     $display("%0d passed, %0d failed", passed, failed);

@@ -29,10 +29,12 @@ module core_control_tb;
   logic         h_reset_in_core = 1'b0;
   logic         smp_reset_in_core = 1'b0;
   logic         eng_req = 1'b0;
+  logic         eng_stop = 1'b0;
   logic [2:0]   eng_step = 3'd0;
   logic         eng_band = 1'b0;
   logic [105:0] eng_config = '0;
   logic         eng_ack;
+  logic         eng_ack_cut;
   logic         solve_req = 1'b0;
   logic         solve_band = 1'b0;
   logic [33:0]  solve_config = '0;
@@ -56,6 +58,8 @@ module core_control_tb;
   logic        stream_start;
   logic        stream_abort;
   logic        stream_done;
+  logic        stream_engine_done;
+  logic        stream_done_forced = 1'b0;
   logic        solver_start;
   logic        solver_abort;
   logic        solver_done;
@@ -74,7 +78,6 @@ module core_control_tb;
   logic [7:0]  solve_addr;
   logic [63:0] solve_rdata0;
   logic [63:0] solve_rdata1;
-  logic        eng_ack_status;
 
   logic        capture_busy;
   logic        extract_busy;
@@ -88,11 +91,12 @@ module core_control_tb;
     .h_reset_sync_in    (h_reset_in_core),
     .smp_reset_in_core  (smp_reset_in_core),
     .eng_req            (eng_req),
+    .eng_stop           (eng_stop),
     .eng_step           (eng_step),
     .eng_band           (eng_band),
     .eng_config         (eng_config),
     .eng_ack            (eng_ack),
-    .eng_ack_status     (eng_ack_status),
+    .eng_ack_cut        (eng_ack_cut),
     .solve_req          (solve_req),
     .solve_band         (solve_band),
     .solve_config       (solve_config),
@@ -138,8 +142,12 @@ module core_control_tb;
   stub_engine u_capture (.clk(core_clk), .reset(core_reset), .start(capture_start), .abort(capture_abort), .cycles(60), .done(capture_done), .busy(capture_busy));
   stub_engine u_extract (.clk(core_clk), .reset(core_reset), .start(extract_start), .abort(extract_abort), .cycles(60), .done(extract_done), .busy(extract_busy));
   stub_engine u_gram (.clk(core_clk), .reset(core_reset), .start(gram_start), .abort(gram_abort), .cycles(60), .done(gram_done), .busy(gram_busy));
-  stub_engine u_stream (.clk(core_clk), .reset(core_reset), .start(stream_start), .abort(stream_abort), .cycles(60), .done(stream_done), .busy(stream_busy));
+  stub_engine u_stream (.clk(core_clk), .reset(core_reset), .start(stream_start), .abort(stream_abort), .cycles(60), .done(stream_engine_done), .busy(stream_busy));
   stub_engine u_solver (.clk(core_clk), .reset(core_reset), .start(solver_start), .abort(solver_abort), .cycles(60), .done(solver_done), .busy(solver_busy));
+
+  // The bench can add a stream done in a chosen core_clk cycle, as coef_stream gives one in the
+  // cycle after an abort that met the last beat's transfer.
+  assign stream_done = stream_engine_done | stream_done_forced;
 
   // Solve RAMs: a registered read of a word pattern, and a check that no engine shares the cycle
   always @(posedge core_clk) begin
@@ -154,10 +162,12 @@ module core_control_tb;
   // EVENT COUNTS
   int starts = 0;
   int aborts = 0;
+  int ack_cycles = 0;
 
   always @(posedge core_clk) begin
     starts += int'(capture_start) + int'(extract_start) + int'(gram_start) + int'(stream_start) + int'(solver_start);
     aborts += int'(capture_abort) + int'(extract_abort) + int'(gram_abort) + int'(stream_abort) + int'(solver_abort);
+    ack_cycles += int'(eng_ack);
   end
 
   // HANDSHAKE HELPERS
@@ -196,6 +206,34 @@ module core_control_tb;
     check(!eng_ack, "acknowledge did not fall after the request");
   endtask
 
+  // The stop reaches the core two core_clk edges after it rises, so the cut cycle is known and
+  // the stream's done can be placed at an offset from it. A negative offset gives none.
+  task automatic stop_stream(input int done_offset, output logic cut, output int ack_delay);
+    raise_step(3'd4, 1'b0, '0);
+    repeat (4) @(negedge hclk);
+    check(stream_busy, "stream step to be stopped not running");
+    @(negedge hclk);
+    eng_stop = 1'b1;
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    check(stream_abort, "eng_stop did not cut the stream two core_clk edges after it rose");
+    stream_done_forced = (done_offset == 0);
+    ack_delay = 0;
+    while (!eng_ack && ack_delay < 20) begin
+      @(negedge core_clk);
+      ack_delay++;
+      stream_done_forced = (done_offset == ack_delay);
+    end
+    stream_done_forced = 1'b0;
+    cut = eng_ack_cut;
+    check(eng_ack, "stopped stream step not acknowledged");
+    check(!stream_busy, "stream engine still running after the stop");
+    @(negedge hclk);
+    eng_req  = 1'b0;
+    eng_stop = 1'b0;
+    wait_ack_low();
+  endtask
+
   task automatic window_read(input logic band, input logic [7:0] word, output logic [63:0] data, output int hclk_cycles);
     int guard;
     @(negedge hclk);
@@ -221,17 +259,19 @@ module core_control_tb;
 
   // TESTS
   logic        seen;
+  logic        cut;
   logic [63:0] data;
   int          cycles;
   int          starts_before;
   int          aborts_before;
+  int          ack_cycles_before;
 
   initial begin
     $display("core_control_tb: start");
     repeat (4) @(negedge core_clk);
     core_reset = 1'b0;
     repeat (4) @(negedge hclk);
-    check(eng_ack_status == 1'b0, "acknowledge status not 0");
+    check(eng_ack_cut == 1'b0, "eng_ack_cut not 0 after reset");
 
     // A normal step: configuration copied at acceptance, acknowledge held until the request falls
     raise_step(3'd2, 1'b1, {32'h1234_5678, 32'h9ABC_DEF0, 4'h7, 4'hB, 2'b10, 32'h0F0F_0F0F});
@@ -253,6 +293,7 @@ module core_control_tb;
       starts_before = starts;
       raise_step(3'(step), 1'b0, '0);
       wait_ack($sformatf("step %0d", step), seen);
+      check(!eng_ack_cut, $sformatf("step %0d acknowledged as cut", step));
       drop_step();
       wait_ack_low();
       check(starts == starts_before + 1, $sformatf("step %0d did not start one engine", step));
@@ -325,6 +366,70 @@ module core_control_tb;
     smp_reset_in_core = 1'b0;
     drop_step();
     wait_ack_low();
+
+    // STREAM STOP
+    // eng_stop cuts a stream step, and the acknowledge follows the 3 stop cycles
+    starts_before = starts;
+    aborts_before = aborts;
+    stop_stream(-1, cut, cycles);
+    check(starts == starts_before + 1 && aborts == aborts_before + 1, "eng_stop did not cut the stream step once");
+    check(cut && cycles == 4, $sformatf("stop without done: acknowledge %0d core_clk cycles after the cut with eng_ack_cut %b, expected 4 and 1", cycles, cut));
+
+    // A done in the cut cycle wins, and one in the first stop cycle is recorded
+    stop_stream(0, cut, cycles);
+    check(!cut && cycles == 1, $sformatf("done in the cut cycle: acknowledge %0d core_clk cycles after the cut with eng_ack_cut %b, expected 1 and 0", cycles, cut));
+    stop_stream(1, cut, cycles);
+    check(!cut && cycles == 4, $sformatf("done in the first stop cycle: acknowledge %0d core_clk cycles after the cut with eng_ack_cut %b, expected 4 and 0", cycles, cut));
+
+    // A done in the cycle in which the request is seen falling gets no acknowledge
+    raise_step(3'd4, 1'b0, '0);
+    repeat (4) @(negedge hclk);
+    @(negedge hclk);
+    eng_req = 1'b0;
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    check(stream_abort, "fallen request did not cut the stream two core_clk edges later");
+    stream_done_forced = 1'b1;
+    @(negedge core_clk);
+    stream_done_forced = 1'b0;
+    ack_cycles_before = ack_cycles;
+    repeat (10) @(negedge core_clk);
+    check(ack_cycles == ack_cycles_before && !eng_ack, "done with a fallen request acknowledged");
+
+    // hresetn in the core during the stop ends the step without an acknowledge
+    aborts_before     = aborts;
+    ack_cycles_before = ack_cycles;
+    raise_step(3'd4, 1'b0, '0);
+    repeat (4) @(negedge hclk);
+    @(negedge hclk);
+    eng_stop = 1'b1;
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    h_reset_in_core = 1'b1;
+    repeat (10) @(negedge hclk);
+    check(ack_cycles == ack_cycles_before && aborts == aborts_before + 1, "hresetn during the stop: acknowledge given or no cut");
+    eng_req  = 1'b0;
+    eng_stop = 1'b0;
+    repeat (4) @(negedge hclk);
+    h_reset_in_core = 1'b0;
+    repeat (4) @(negedge hclk);
+    check(ack_cycles == ack_cycles_before, "acknowledge after hresetn ended a stop");
+
+    // eng_stop is ignored in the capture, extract and Gram steps
+    for (int step = 1; step <= 3; step++) begin
+      starts_before = starts;
+      aborts_before = aborts;
+      raise_step(3'(step), 1'b0, '0);
+      repeat (4) @(negedge hclk);
+      eng_stop = 1'b1;
+      wait_ack($sformatf("step %0d with eng_stop", step), seen);
+      check(aborts == aborts_before && starts == starts_before + 1 && !eng_ack_cut,
+            $sformatf("eng_stop acted on step %0d", step));
+      @(negedge hclk);
+      eng_req  = 1'b0;
+      eng_stop = 1'b0;
+      wait_ack_low();
+    end
 
     // Solve channel with its configuration and fail flag
     @(negedge hclk);

@@ -72,10 +72,12 @@ module sequencer_tb;
   logic         arm_overflow;
   logic [31:0]  arm_start_index;
   logic         eng_req;
+  logic         eng_stop;
   logic [2:0]   eng_step;
   logic         eng_band;
   logic [105:0] eng_config;
   logic         eng_ack;
+  logic         eng_ack_cut;
   logic         solve_req;
   logic         solve_band;
   logic [33:0]  solve_config;
@@ -117,10 +119,12 @@ module sequencer_tb;
     .arm_overflow     (arm_overflow),
     .arm_start_index  (arm_start_index),
     .eng_req          (eng_req),
+    .eng_stop         (eng_stop),
     .eng_step         (eng_step),
     .eng_band         (eng_band),
     .eng_config       (eng_config),
     .eng_ack          (eng_ack),
+    .eng_ack_cut      (eng_ack_cut),
     .solve_req        (solve_req),
     .solve_band       (solve_band),
     .solve_config     (solve_config),
@@ -225,11 +229,12 @@ module sequencer_tb;
     .h_reset_sync_in    (h_reset_in_core),
     .smp_reset_in_core  (smp_reset_in_core),
     .eng_req            (eng_req),
+    .eng_stop           (eng_stop),
     .eng_step           (eng_step),
     .eng_band           (eng_band),
     .eng_config         (eng_config),
     .eng_ack            (eng_ack),
-    .eng_ack_status     (),
+    .eng_ack_cut        (eng_ack_cut),
     .solve_req          (solve_req),
     .solve_band         (solve_band),
     .solve_config       (solve_config),
@@ -276,7 +281,7 @@ module sequencer_tb;
   stub_engine u_extract (.clk(core_clk), .reset(core_reset), .start(extract_start), .abort(extract_abort), .cycles(extract_length), .done(extract_finished), .busy(extract_busy));
   stub_engine u_gram (.clk(core_clk), .reset(core_reset), .start(gram_start), .abort(gram_abort), .cycles(gram_length), .done(gram_finished), .busy(gram_busy));
   stub_engine u_solver (.clk(core_clk), .reset(core_reset), .start(solver_start), .abort(solver_abort), .cycles(solver_length), .done(solver_finished), .busy(solver_busy));
-  stub_engine u_stream (.clk(core_clk), .reset(core_reset), .start(stream_start), .abort(stream_abort), .cycles(stream_length), .done(stream_finished), .busy(stream_busy));
+  stub_engine #(.DONE_ON_ABORT(1'b1)) u_stream (.clk(core_clk), .reset(core_reset), .start(stream_start), .abort(stream_abort), .cycles(stream_length), .done(stream_finished), .busy(stream_busy));
 
   // STEP LOG
   // Each engine start is logged with its band, in core_clk order.
@@ -372,6 +377,26 @@ module sequencer_tb;
       check(solve_owned[solve_band], "solve request without ownership of its solve RAM");
     if (eng_ack && eng_step == 3'd3)
       check(solve_owned[eng_band] || !eng_req, "Gram RAM released before the acknowledge fell");
+  end
+
+  // STREAM STOP LOG
+  // Core_clk cycles of the stream's done and of its first cut in the latest stream step
+  int core_cycle = 0;
+  int stream_done_cycle = -1;
+  int stream_cut_cycle = -1;
+  int stop_outcomes[4] = '{0, 0, 0, 0};  // whole, done in the cut cycle, done in the first stop cycle, cut
+  int stop_longest = 0;
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (stream_start) begin
+      stream_done_cycle = -1;
+      stream_cut_cycle  = -1;
+    end
+    if (stream_finished && stream_done_cycle < 0)
+      stream_done_cycle = core_cycle;
+    if (stream_abort && stream_cut_cycle < 0)
+      stream_cut_cycle = core_cycle;
   end
 
   // HELPERS
@@ -490,7 +515,8 @@ module sequencer_tb;
       2: reset_domain(1, 8);
       default: reset_domain(2, 8);
     endcase
-    repeat (4) @(negedge hclk);
+    // An ABORT in the stream step ends the update on the core's acknowledge
+    repeat ((cause == 0 && step == 3'd5) ? 7 : 4) @(negedge hclk);
     check(!status_busy, $sformatf("still busy after abort cause %0d in step %0d", cause, step));
     if (cause != 3) begin
       check(status_aborted && !status_done && !status_overflow && status_fail == 2'b00,
@@ -508,6 +534,84 @@ module sequencer_tb;
     // The next update runs in full from fresh requests
     run_update(2'b11, "C E0 E1 G0 G1 S0 S1 T ", "123450");
     check(status_done && !status_aborted, $sformatf("update after abort cause %0d in step %0d did not end DONE", cause, step));
+  endtask
+
+  // ABORT (cause 0) or smp_rst_n (cause 1) a set number of hclk cycles after the stream
+  // request rises, with the stream stub set to a given length. The update must end within
+  // 8 hclk cycles, DONE exactly when the stub gave its done.
+  task automatic stop_stream(input int cause, input int offset, input int length, input logic second_abort);
+    int   guard;
+    int   end_cycle;
+    int   outcome;
+    logic stop_seen;
+    logic step_held;
+    logic cut_at_end;
+    logic whole;
+    stream_length = length;
+    band_enable   = 2'b01;
+    set_expected();
+    clear_logs();
+    pulse_start();
+    guard = 0;
+    while (!(eng_req && eng_step == 3'd4) && guard < 20000) begin
+      @(negedge hclk);
+      guard++;
+    end
+    repeat (offset) @(negedge hclk);
+    check(status_busy && status_step == 3'd5 && eng_req,
+          $sformatf("stream request not out at offset %0d, length %0d", offset, length));
+
+    // Stop, then follow STATUS for 12 cycles
+    if (cause == 0)
+      abort = 1'b1;
+    else
+      smp_rst_n = 1'b0;
+    #1;
+    step_held  = status_busy && status_step == 3'd5;
+    stop_seen  = 1'b0;
+    end_cycle  = 0;
+    cut_at_end = 1'b0;
+    for (int i = 1; i <= 12; i++) begin
+      @(negedge hclk);
+      abort = second_abort && (i == 2);
+      if (i == 8)
+        smp_rst_n = 1'b1;
+      stop_seen |= eng_stop;
+      if (end_cycle == 0 && !status_busy) begin
+        end_cycle  = i;
+        cut_at_end = eng_ack_cut;
+      end else if (end_cycle == 0) begin
+        step_held &= (status_step == 3'd5);
+      end
+    end
+    check(!eng_stop && !eng_req, "eng_stop or the stream request left up after the end");
+    wait_quiet();
+
+    // Outcome by the stub's done against the core's cut
+    whole = (stream_done_cycle >= 0);
+    if (!whole)
+      outcome = 3;
+    else if (stream_cut_cycle < 0 || stream_done_cycle < stream_cut_cycle)
+      outcome = 0;
+    else if (stream_done_cycle == stream_cut_cycle)
+      outcome = 1;
+    else
+      outcome = 2;
+    stop_outcomes[outcome]++;
+    if (end_cycle > stop_longest)
+      stop_longest = end_cycle;
+
+    check(end_cycle >= 1 && end_cycle <= 8,
+          $sformatf("stream stop by cause %0d at offset %0d, length %0d: end after %0d hclk cycles", cause, offset, length, end_cycle));
+    check(step_held, $sformatf("stream stop by cause %0d at offset %0d, length %0d: BUSY or STEP 5 left before the end", cause, offset, length));
+    check(stop_seen, $sformatf("stream stop by cause %0d at offset %0d, length %0d: eng_stop not raised", cause, offset, length));
+    check(cut_at_end == !whole,
+          $sformatf("stream stop by cause %0d at offset %0d, length %0d: eng_ack_cut %b with stream done %b", cause, offset, length, cut_at_end, whole));
+    check(status_done == whole && status_aborted == !whole && !status_overflow && status_fail == 2'b00 &&
+          done_events == int'(whole) && error_events == int'(!whole),
+          $sformatf("stream stop by cause %0d at offset %0d, length %0d: DONE %b ABORTED %b with stream done %b",
+                    cause, offset, length, status_done, status_aborted, whole));
+    check(!stream_busy, "stream still running after the stop");
   endtask
 
   // TESTS
@@ -604,6 +708,79 @@ module sequencer_tb;
       abort_in_step(3'd5, cause, 2'b11);
     end
     abort_in_step(3'd4, 0, 2'b01);
+
+    // STREAM STOP
+    // The stops sweep the end of the stream in hclk steps, and the stream length moves the
+    // phase in core_clk steps.
+    for (int cause = 0; cause < 2; cause++)
+      for (int offset = 19; offset <= 24; offset++)
+        for (int length = 100; length <= 104; length++)
+          stop_stream(cause, offset, length, cause == 0 && length == 102);
+    $display("sequencer_tb: %0d stream stops whole, %0d with done in the cut cycle, %0d with done in the first stop cycle and %0d cut, the longest ending after %0d hclk cycles",
+             stop_outcomes[0], stop_outcomes[1], stop_outcomes[2], stop_outcomes[3], stop_longest);
+    check(stop_outcomes[0] > 0 && stop_outcomes[1] > 0 && stop_outcomes[2] > 0 && stop_outcomes[3] > 0,
+          "the stream stops did not reach every outcome");
+    stream_length = 100;
+
+    // ABORT before the stream request is raised ends the update at once
+    band_enable = 2'b01;
+    set_expected();
+    clear_logs();
+    pulse_start();
+    begin
+      int guard;
+      guard = 0;
+      while (!solve_req && guard < 20000) begin
+        @(negedge hclk);
+        guard++;
+      end
+      window_busy = 2'b10;
+      while (status_step != 3'd5 && guard < 40000) begin
+        @(negedge hclk);
+        guard++;
+      end
+    end
+    repeat (4) @(negedge hclk);
+    check(status_step == 3'd5 && !eng_req, "stream request raised during a window read of its RAM");
+    abort = 1'b1;
+    #1;
+    check(!status_busy && status_aborted && update_error, "ABORT before the stream request did not end the update at once");
+    @(negedge hclk);
+    abort       = 1'b0;
+    window_busy = 2'b00;
+    repeat (8) begin
+      @(negedge hclk);
+      check(!eng_req && !eng_stop, "stream requested or stopped after the update ended");
+    end
+    wait_quiet();
+    check(joined() == "C E0 G0 S0 " && error_events == 1 && done_events == 0, $sformatf("ABORT before the stream request ran '%s'", joined()));
+
+    // core_rst_n in the stream step ends the update at the second hclk edge, without eng_stop
+    clear_logs();
+    pulse_start();
+    begin
+      int guard;
+      guard = 0;
+      while (!(eng_req && eng_step == 3'd4) && guard < 20000) begin
+        @(negedge hclk);
+        guard++;
+      end
+    end
+    repeat (6) @(negedge hclk);
+    check(eng_req && status_step == 3'd5, "stream request not out before core_rst_n");
+    core_rst_n = 1'b0;
+    @(negedge hclk);
+    check(!status_busy && status_aborted, "core_rst_n in the stream step did not end the update at the second hclk edge");
+    repeat (8) begin
+      check(!eng_stop, "eng_stop raised after core_rst_n");
+      @(negedge hclk);
+    end
+    check(!eng_req && !eng_stop, "stream request or eng_stop up after core_rst_n");
+    core_rst_n = 1'b1;
+    wait_quiet();
+    check(error_events == 1 && done_events == 0 && status_aborted, "core_rst_n in the stream step not one ABORTED end");
+    run_update(2'b11, "C E0 E1 G0 G1 S0 S1 T ", "123450");
+    check(status_done && !status_aborted, "update after the stream stops did not end DONE");
 
     // ABORT while idle is ignored
     clear_logs();

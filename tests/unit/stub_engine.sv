@@ -1,5 +1,9 @@
 // Engine stand-in: done after a set number of cycles, nothing after an abort.
-module stub_engine (
+// With DONE_ON_ABORT an abort in the last cycle still gives done, as coef_stream gives for a
+// last beat taken in the cycle of an abort.
+module stub_engine #(
+  parameter bit DONE_ON_ABORT = 1'b0
+) (
   input  logic clk,
   input  logic reset,
   input  logic start,
@@ -20,6 +24,8 @@ module stub_engine (
       done <= 1'b0;
       if (abort) begin
         busy <= 1'b0;
+        if (DONE_ON_ABORT && busy && count <= 1)
+          done <= 1'b1;
       end else if (start) begin
         busy  <= 1'b1;
         count <= cycles;
