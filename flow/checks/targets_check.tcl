@@ -172,23 +172,128 @@ if {![llength $sink_pins]} {
     [format "%.1f ps at %s, %d of %d register and SRAM clock pins over" $slew $pin $over [llength $sink_pins]]
 }
 
+# SCAN ENABLE
+# Each clock controller launches its first capture pulse three functional cycles
+# after scan_en falls, a count fixed in the RTL, and every SE pin must be low by
+# then. The fall from the port is held to two core_clk periods at the slow
+# corner, a period short of the earliest launch. Every mode's SDC holds scan_en
+# by case analysis, which hides these paths, so the capture session lifts it
+# once its slew check is done.
+
+# Latest falling arrival at a pin at the slow corner, in seconds.
+proc slow_fall_arrival {pin} {
+  set latest ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator fall max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[lindex [$path tag] 1] eq "slow" && ($latest eq "" || [$path arrival] > $latest)} {
+        set latest [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  return $latest
+}
+
+if {$mode eq "capture"} {
+  set scan_enable_limit [expr {round(2 * [get_property [get_clocks core_clk] period] * 1000) / 1000.0}]
+  # The check must be seen to fail: a lower limit here makes every SE pin miss it.
+  if {[info exists ::env(CHECK_SCAN_ENABLE_LIMIT_PS)]} {
+    set scan_enable_limit $::env(CHECK_SCAN_ENABLE_LIMIT_PS)
+    puts "scan enable limit set to $scan_enable_limit ps by CHECK_SCAN_ENABLE_LIMIT_PS"
+  }
+  puts "scan enable limit: $scan_enable_limit ps, two core_clk periods, at the slow corner"
+  unset_case_analysis [get_ports scan_en]
+  sta::find_timing
+
+  # Endpoints reached from the port
+  set port_pin [sta::get_port_pin [get_ports scan_en]]
+  set reached [dict create]
+  foreach pin [sta::find_fanout_pins [list $port_pin] 1 1 0 0 0 1] {
+    dict set reached [get_full_name $pin] 1
+  }
+
+  # SE pins of the scan flops and clock gates
+  # The controllers' own gates tie SE low and are left out.
+  set enable_pins {}
+  set tied_low 0
+  set stray {}
+  foreach cell [concat [get_cells -filter "ref_name =~ SDF*" *] [get_cells -filter "ref_name =~ ICG*" *]] {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    if {[dict exists $reached [get_full_name $pin]]} {
+      lappend enable_pins $pin
+    } elseif {[sta::pin_sim_logic_value $pin] eq "0"} {
+      incr tied_low
+    } else {
+      lappend stray [get_full_name $pin]
+    }
+  }
+
+  # Delay from the port to each pin
+  # The port's arrival carries the scan_clk input delay and is taken off. What
+  # remains includes the SDC's driving cell.
+  set port_arrival [slow_fall_arrival $port_pin]
+  set untimed {}
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin $enable_pins {
+    set arrival [slow_fall_arrival $pin]
+    if {$arrival eq "" || $port_arrival eq ""} {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
+    set delay [expr {($arrival - $port_arrival) * 1e12}]
+    if {$delay > $scan_enable_limit} {
+      incr over
+    }
+    if {$delay > $worst} {
+      set worst $delay
+      set worst_pin [get_full_name $pin]
+    }
+  }
+
+  if {![llength $enable_pins]} {
+    fail scan_enable_slow "no SE pin reached from scan_en ($tied_low tied low)" \
+      "every scan flop and clock gate SE pin must be timed"
+  } elseif {[llength $stray]} {
+    fail scan_enable_slow "[llength $stray] SE pins neither on scan_en nor tied low, first [lindex $stray 0]" \
+      "every SE pin must be on scan_en"
+  } elseif {[llength $untimed]} {
+    fail scan_enable_slow "[llength $untimed] of [llength $enable_pins] SE pins without a falling arrival at the slow corner,\
+      first [lindex $untimed 0]" "every SE pin must be timed"
+  } else {
+    judge scan_enable_slow $worst $scan_enable_limit ps \
+      [format "%.1f ps at %s, %d of %d SE pins over, %d tied low" $worst $worst_pin $over [llength $enable_pins] $tied_low]
+  }
+}
+
 if {$slew_only} {
   puts "slew check: $mode done"
   exit [expr {$failures ? 1 : 0}]
 }
 
 # Each test mode in a session of its own, whose verdicts are taken over here.
+# The capture session also gives the scan enable verdict.
 foreach other {shift capture} {
   set ::env(CHECK_SLEW_MODE) $other
   catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} output
   unset ::env(CHECK_SLEW_MODE)
   set finished 0
+  set scan_enable_verdict 0
   foreach line [split $output \n] {
     if {[regexp {^(PASS|FAIL) } $line]} {
       puts $line
       if {[string match FAIL* $line]} {
         incr failures
       }
+    }
+    if {[regexp {^scan enable limit} $line]} {
+      puts $line
+    }
+    if {[regexp {^(PASS|FAIL) scan_enable_slow: } $line]} {
+      set scan_enable_verdict 1
     }
     if {$line eq "slew check: $other done"} {
       set finished 1
@@ -197,6 +302,9 @@ foreach other {shift capture} {
   if {!$finished} {
     fail clock_slew_$other "the $other mode session did not finish" "every mode must be read"
     puts [join [lrange [split $output \n] end-5 end] \n]
+  }
+  if {$other eq "capture" && !$scan_enable_verdict} {
+    fail scan_enable_slow "the capture mode session gave no verdict" "the scan enable paths must be timed"
   }
 }
 
