@@ -107,18 +107,18 @@ check-layout-fails: place
 	fi; \
 	grep "^FAIL" $(BUILD_DIR)/logs/layout_check_open_supply.log; echo "layout check rejected the open supply"
 
-# Insertion delay, skew, SLVT share, utilization and clock slew of the final layout.
+# Insertion delay, skew, SLVT share, utilization, clock slew and scan enable delay of the final layout.
 check-targets: finish
 	@mkdir -p $(BUILD_DIR)/logs
 	@log=$(BUILD_DIR)/logs/targets_check.log; \
 	$(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl > $$log 2>&1; status=$$?; \
-	grep -E "^(PASS|FAIL|INFO) |^(database|parasitics|clock slew limit|targets check):" $$log; \
+	grep -E "^(PASS|FAIL|INFO) |^(database|parasitics|clock slew limit|scan enable limit|targets check):" $$log; \
 	if [ $$status -ne 0 ] || ! grep -q "^targets check: passed" $$log; then \
 	  grep -q "^targets check:" $$log || tail -n 5 $$log; echo "FAIL: targets check, log in $$log"; exit 1; \
 	fi
 
 # The targets check must reject smp_clk, which meets 350 ps, against an insertion limit of 100 ps,
-# and the clock trees against a clock-path slew limit of 40 ps.
+# the clock trees against a clock-path slew limit of 40 ps, and the scan enable paths against 10 ps.
 check-targets-fails: finish
 	@mkdir -p $(BUILD_DIR)/logs
 	@if CHECK_INSERTION_LIMIT_PS=100 $(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl \
@@ -135,6 +135,13 @@ check-targets-fails: finish
 	grep "^FAIL clock_slew_func_slow: .* (40.0 ps)$$" $(BUILD_DIR)/logs/targets_check_low_slew.log || \
 	  { echo "FAIL: the targets check failed for another reason"; tail -n 5 $(BUILD_DIR)/logs/targets_check_low_slew.log; exit 1; }; \
 	echo "targets check rejected the lowered clock-path slew limit"
+	@if CHECK_SCAN_ENABLE_LIMIT_PS=10 $(OPENROAD) $(FLOW_DIR)/checks/targets_check.tcl \
+	    > $(BUILD_DIR)/logs/targets_check_low_scan_enable.log 2>&1; then \
+	  echo "FAIL: the targets check passed a scan enable limit of 10 ps"; exit 1; \
+	fi; \
+	grep "^FAIL scan_enable_slow: .* (10 ps)$$" $(BUILD_DIR)/logs/targets_check_low_scan_enable.log || \
+	  { echo "FAIL: the targets check failed for another reason"; tail -n 5 $(BUILD_DIR)/logs/targets_check_low_scan_enable.log; exit 1; }; \
+	echo "targets check rejected the lowered scan enable limit"
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb --out $(BUILD_DIR)/signoff_early
@@ -170,8 +177,8 @@ ci-model:
 # state. A run passes only on exit status 0 with BENCH PASS and no BENCH FAIL in its log.
 .PHONY: bench-extra
 BENCH_EXTRA_DIR ?= build/bench_extra
-BENCH_EXTRA_RUNS ?= sweep_gram/1 sweep_extract/1 late_resets/1 sweep_fifo/1 sweep_capture_end/1 late_gram/1 \
-  cut_sets/1 reset_random/1 reset_random/2 reset_random/3 phase_coefs/1 dr2_cases/1
+BENCH_EXTRA_RUNS ?= sweep_stream_end/1 sweep_gram/1 sweep_extract/1 late_resets/1 sweep_fifo/1 sweep_capture_end/1 \
+  late_gram/1 cut_sets/1 reset_random/1 reset_random/2 reset_random/3 phase_coefs/1 dr2_cases/1
 bench_files = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 bench-extra:

@@ -94,7 +94,8 @@
       "+test=resets_smp",
       "+test=resets_hclk",
       "+test=ahb",
-      "+test=test_modes"
+      "+test=test_modes",
+      "+test=stream_end"
     ]
   },
   "spec": "doc/plan.rst",

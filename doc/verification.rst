@@ -262,12 +262,25 @@ follows, and a different reading changes only the bound named here.
      - bench rule
    * - coef_valid falls after core_rst_n
      - within 3 core_clk cycles of the falling edge of the port
-   * - coef_valid falls after hresetn or an ABORT
-     - within 20 core_clk cycles of the falling edge of hresetn or of the
-       end of the write to ``CONTROL``, which covers one hclk cycle, a
-       two-flop synchronizer and the 3-cycle drop
-   * - STATUS after ABORT
+   * - coef_valid falls after hresetn
+     - within 20 core_clk cycles of the falling edge of hresetn, which
+       covers one hclk cycle, a two-flop synchronizer and the 3-cycle drop
+   * - coef_valid falls after an ABORT
+     - by the fourth rising edge of core_clk after the hclk edge that
+       completes the write to ``CONTROL``
+   * - coef_valid falls after smp_rst_n
+     - by the thirteenth rising edge of core_clk after the falling edge of
+       the port, since twelve core cycles are shorter than two hclk cycles
+       and four core cycles
+   * - STATUS after ABORT outside the stream step
      - ``ABORTED`` and not BUSY in the next transfer, two hclk cycles later
+   * - STATUS after ABORT or smp_rst_n in the stream step
+     - read in every hclk cycle from the edge that completes the write, or
+       from the first hclk edge after smp_rst_n falls. It reads 0x00B until
+       the update ends, which must come within 8 hclk cycles of the write's
+       last edge or of the fall of the reset. The end is DONE when the sink
+       has taken beat 39 and ABORTED otherwise, and a second ABORT written
+       meanwhile changes nothing.
    * - update with no band enabled
      - DONE within 8 hclk cycles of the START
    * - reserved register bits
@@ -355,6 +368,14 @@ entries 230 to 249 of both solve RAMs through the window after the reset.
        test_domain 10, 11 and 00 must stay unanswered, and with test_domain
        01 it must return the words read before in functional mode.
      - 7 us
+   * - ``stream_end``
+     - delay_zero and phase1 in full with both bands. The sink holds beat
+       39 back and takes it in the hclk cycle before the address phase of
+       an ABORT, about 5 core cycles before the write completes, or about
+       3 core cycles before smp_rst_n of minimum length. A second ABORT
+       follows. Each update must end with DONE within 8 hclk cycles, and
+       its set is compared in full.
+     - 273 us
 
 In a reset sweep the reset starts 0 to 40 ns after the write to
 ``CONTROL`` completes, or 0 to 31 ns after the address phase of a window
@@ -429,15 +450,18 @@ netlist checks below, which also cover DR8.
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-The runs were cut to what the simulation speed allows. The nine runs
-together use 24 to 38 s of the 40 s that sign-off gives the bench, so the
-following tests run as ``make bench-extra`` outside CI (section Runs outside
-CI below) and not as bench runs:
+The runs were cut to what the simulation speed allows. The ten runs
+together use 39 to 51 s of processor time in sign-off, against the 40 s
+that it aims at for the bench, so the following tests run as ``make
+bench-extra`` outside CI (section Runs outside CI below) and not as bench
+runs:
 
 * the cases near_singular, zero_capture and band1_silent_loaded, and the
-  coefficients of delay_zero, phase1 to phase3 and trigger_later,
-* core_rst_n and smp_rst_n in the solve step, and smp_rst_n in the stream
-  step,
+  coefficients of phase2, phase3 and trigger_later,
+* core_rst_n and smp_rst_n in the solve step, and smp_rst_n that cuts a
+  set,
+* ABORT and smp_rst_n at other distances from the last beat than in
+  ``stream_end``,
 * a full set after a set cut by hresetn or ABORT, and full sets under
   back-pressure that are compared with the model,
 * each reset at its minimum length, alone and together, from random start
@@ -457,7 +481,7 @@ Runs outside CI
 ~~~~~~~~~~~~~~~
 
 ``make bench-extra`` builds the bench with Verilator as sign-off does, with
-the project's SRAM models, and runs twelve runs four at a time from random
+the project's SRAM models, and runs thirteen runs four at a time from random
 start states. Every reset is 32 ns long, the minimum of the interface
 notes. After each reset the run checks STATUS, IRQ_STATUS, irq,
 UPDATE_COUNT and CAPTURE_INDEX, starts again at once and checks the capture
@@ -505,15 +529,26 @@ held 3,000 cycles).
        changes from capture to extract, from band 0 to band 1 and from
        extract to Gram
      - 1.36 to 1.88 ms
+   * - ``sweep_stream_end``
+     - band0_disabled 56 times. The sink releases beat 39 at 28 offsets of
+       half a ns, from 6 ns ahead of the edge that completes an ABORT to
+       8 ns after it, and at the same offsets around the first hclk edge
+       after smp_rst_n falls. Each update must end with DONE if the sink
+       took beat 39 and with ABORTED otherwise. With seed 1, 16 of the 28
+       ABORT updates and 23 of the 28 reset updates end with DONE.
+     - 4.2 ms
 
-All twelve pass, in 3 min 21 s on four cores. The step sweeps are placed
-from one measured run of STATUS reads, so their timing is known to about
-8 ns, and a run fails if a step moves out of its measured window. The
-FIFO sweep checks data only through the full update at its end and the next
-capture's CAPTURE_INDEX. Each comparison was seen to fail on a changed
-expected value, and ``sweep_extract``, ``sweep_fifo`` and ``reset_random``
-each catch a mutant of the sign-off draw when run against it. The runs catch
-none of the nine survivors listed under Mutation score.
+All thirteen pass, in about 3 minutes on four cores beside a layout run. In
+``sweep_stream_end`` with seed 1, each update ends as the sink saw its set.
+
+The step sweeps are placed from one measured run of STATUS reads, so their
+timing is known to about 8 ns, and a run fails if a step moves out of its
+measured window. The FIFO sweep checks data only through the full update at
+its end and the next capture's CAPTURE_INDEX. Each comparison was seen to
+fail on a changed expected value, and ``sweep_extract``, ``sweep_fifo`` and
+``reset_random`` each catch a mutant of the sign-off draw when run against
+it. Against the survivors of an earlier draw the runs caught none, and they
+have not been run against the present draw's survivors.
 
 Faulty inputs
 ~~~~~~~~~~~~~
@@ -537,8 +572,8 @@ Mutation score
 ~~~~~~~~~~~~~~
 
 ``signoff run signoff/oeq.toml --only bench,mutants`` draws 30 mutants over
-all modules and 20 more in control logic. The nine runs catch 26 of the 30
-(87%, bar 85%) and 15 of the 20 (75%, bar 70%). These checks were added for
+all modules and 20 more in control logic. The ten runs catch 26 of the 30
+(87%, bar 85%) and 16 of the 20 (80%, bar 70%). These checks were added for
 survivors of the same draw:
 
 .. list-table::
@@ -562,6 +597,10 @@ survivors of the same draw:
      - ``resets_smp``
      - an extract abort that never reaches the extractor, whose reads then
        corrupt the next capture
+   * - ABORT and smp_rst_n right after beat 39 is taken
+     - ``stream_end``
+     - a stream stop that the sequencer sends only while the stream request
+       is down, so that it ends the update at once with ABORTED
 
 The survivors change nothing that the interface notes define at the ports.
 
@@ -586,39 +625,44 @@ The survivors change nothing that the interface notes define at the ports.
      - The Gram conversion gives finite values and every NaN that the FMA
        returns is 0x7FC00000, so no NaN with fraction bit 1 alone reaches
        the seed.
-   * - core_control, step configuration copied in every cycle (fine delay
-       and band enable, two mutants)
+   * - core_control, step configuration copied in every cycle (fine delay)
      - The sequencer holds the configuration while the request is high.
        After an abort it changes only with the next START, one hclk cycle
        or more later, when the aborted engine has stopped.
    * - core_control, stream step missing from the solve RAM busy term
      - The stream owns both solve RAMs until its request has fallen, so the
-       core sees that fall before any later window request, and the stream
-       stops reading at once.
+       core sees that fall before any later window request. A stopped
+       stream keeps its request up until the core answers, and by then it
+       has stopped reading.
+   * - sequencer, the smp_rst_n hold on the engine request applied in every
+       step
+     - smp_rst_n ends the update in every step but the stream step, and in
+       the stream step it either ends the update or finds the request
+       already up. An update started during the reset begins with the
+       capture step, which waits in either case.
    * - solver, start condition of the trace address inverted
      - The trace address is cleared in every idle cycle without start, and
        start never comes in the first idle cycle after a reset, an abort or
        the end of a solve.
-   * - solver, slot counters set to 1 instead of 0 at reset and abort
-     - They count down to 0 in the next cycle, several cycles before any
-       new solve can start.
 
 Results
 ~~~~~~~
 
-All nine runs pass on the RTL under ``signoff run --only bench,mutants``,
-which reports 35.8 s for the runs on a shared machine with a load of 5 to 7.
-A serial repeat under the same load took 34.4 s, and there the old and the
-new bench took the same time for ``resets_core``. The runs added 15 us of
-simulated time, and the eight earlier runs took 28.3 s in the previous
-measurement. ``update_cycles`` is 137,351. The nine runs simulate 1,008 us
-in all. ``test_modes``, ``ahb`` and ``phases`` also pass from all-ones and
-from random start states and with seed 3. All nine runs pass on the
-synthesized netlist ``build/oeq/1_synth.v`` from all-ones, built with the
-flattening and the cell models of signoff's gatesim, and ``test_modes``
-also from two random starts. In the sign-off run of runs/004, gatesim
-passes all nine runs on the synthesized and on the final netlist, each from
-three random starts and from all-ones.
+All ten runs pass on the RTL under ``signoff run --only design,bench``,
+which reports 39.1 s of processor time for the runs, 9.0 s of it for
+``stream_end``. On a busier machine the same runs took 51.2 s, 11.2 s of it
+for ``stream_end``. ``update_cycles`` is 137,351. The ten runs simulate
+1,281 us in all. Coverage is 99.2% of lines and 98.7% of branches, and the
+branches of the stream stop's modules that no run reaches are a done that
+arrives during the core's stop count and an engine acknowledge that comes
+before the solve or arm channel of its step has finished. ``test_modes``,
+``ahb`` and ``phases`` also pass from all-ones and from random start states
+and with seed 3. The nine runs before ``stream_end`` pass on the synthesized
+netlist ``build/oeq/1_synth.v`` from all-ones, built with the flattening and
+the cell models of signoff's gatesim, and ``test_modes`` also from two
+random starts. In the sign-off run of runs/004, gatesim passes those nine
+runs on the synthesized and on the final netlist, each from three random
+starts and from all-ones. ``stream_end`` has not yet run on a netlist.
 
 Netlist checks
 --------------

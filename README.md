@@ -260,7 +260,7 @@ scratch disk.
 | `make setup-diagnosis` | setup at SS of a routed layout by launching and capturing unit, and its worst 20 paths stage by stage (`DIAGNOSIS_ODB`, `DIAGNOSIS_SPEF` name another layout) |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist and an SDC per mode in `build/oeq/handoff/` |
 | `make check-targets`, `make check-abstract` | the targets that sign-off does not measure, and the abstract against the layout |
-| `make bench-extra` | twelve bench runs outside CI: DR2 cases, the remaining coefficient sets, late resets, cut sets and reset sweeps |
+| `make bench-extra` | thirteen bench runs outside CI: DR2 cases, the remaining coefficient sets, late resets, cut sets, reset sweeps and stream-end sweeps |
 | `make place-report` | density map and coefficient port paths of the placement |
 | `make -C tests/unit` | unit testbenches |
 | `make -C tests/netlist all fails` | controller, X and scan shift checks, and their failing-input demonstrations |
