@@ -94,8 +94,7 @@
       "+test=resets_smp",
       "+test=resets_hclk",
       "+test=ahb",
-      "+test=test_modes",
-      "+test=stream_end"
+      "+test=test_modes"
     ]
   },
   "spec": "doc/plan.rst",

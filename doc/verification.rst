@@ -360,22 +360,19 @@ entries 230 to 249 of both solve RAMs through the window after the reset.
        cuts it after beat 13.
        The next update runs up to its capture with the rewritten
        ``DELAY_COARSE``. ABORT in the capture step and core_rst_n and
-       hresetn while idle follow.
-     - 105 us
+       hresetn while idle follow. Then delay_zero and phase1 run in full
+       with both bands. The sink holds beat 39 back and takes it in the
+       hclk cycle before the address phase of an ABORT, about 5 core cycles
+       before the write completes, or about 3 core cycles before smp_rst_n
+       of minimum length. A second ABORT follows. Each update must end with
+       DONE within 8 hclk cycles, and its set is compared in full.
+     - 378 us
    * - ``test_modes``
      - capture mode, entered and left under reset. The registers and an
        update with no band work on scan_clk alone. A window read with
        test_domain 10, 11 and 00 must stay unanswered, and with test_domain
        01 it must return the words read before in functional mode.
      - 7 us
-   * - ``stream_end``
-     - delay_zero and phase1 in full with both bands. The sink holds beat
-       39 back and takes it in the hclk cycle before the address phase of
-       an ABORT, about 5 core cycles before the write completes, or about
-       3 core cycles before smp_rst_n of minimum length. A second ABORT
-       follows. Each update must end with DONE within 8 hclk cycles, and
-       its set is compared in full.
-     - 273 us
 
 In a reset sweep the reset starts 0 to 40 ns after the write to
 ``CONTROL`` completes, or 0 to 31 ns after the address phase of a window
@@ -450,7 +447,7 @@ netlist checks below, which also cover DR8.
 What is not covered
 ~~~~~~~~~~~~~~~~~~~
 
-The runs were cut to what the simulation speed allows. The ten runs
+The runs were cut to what the simulation speed allows. The nine runs
 together use 39 to 51 s of processor time in sign-off, against the 40 s
 that it aims at for the bench, so the following tests run as ``make
 bench-extra`` outside CI (section Runs outside CI below) and not as bench
@@ -461,7 +458,7 @@ runs:
 * core_rst_n and smp_rst_n in the solve step, and smp_rst_n that cuts a
   set,
 * ABORT and smp_rst_n at other distances from the last beat than in
-  ``stream_end``,
+  ``ahb``,
 * a full set after a set cut by hresetn or ABORT, and full sets under
   back-pressure that are compared with the model,
 * each reset at its minimum length, alone and together, from random start
@@ -572,7 +569,7 @@ Mutation score
 ~~~~~~~~~~~~~~
 
 ``signoff run signoff/oeq.toml --only bench,mutants`` draws 30 mutants over
-all modules and 20 more in control logic. The ten runs catch 26 of the 30
+all modules and 20 more in control logic. The nine runs catch 26 of the 30
 (87%, bar 85%) and 16 of the 20 (80%, bar 70%). These checks were added for
 survivors of the same draw:
 
@@ -598,7 +595,7 @@ survivors of the same draw:
      - an extract abort that never reaches the extractor, whose reads then
        corrupt the next capture
    * - ABORT and smp_rst_n right after beat 39 is taken
-     - ``stream_end``
+     - ``ahb``
      - a stream stop that the sequencer sends only while the stream request
        is down, so that it ends the update at once with ABORTED
 
@@ -651,7 +648,7 @@ Results
 All ten runs pass on the RTL under ``signoff run --only design,bench``,
 which reports 39.1 s of processor time for the runs, 9.0 s of it for
 ``stream_end``. On a busier machine the same runs took 51.2 s, 11.2 s of it
-for ``stream_end``. ``update_cycles`` is 137,351. The ten runs simulate
+for ``stream_end``. ``update_cycles`` is 137,351. The nine runs simulate
 1,281 us in all. Coverage is 99.2% of lines and 98.7% of branches, and the
 branches of the stream stop's modules that no run reaches are a done that
 arrives during the core's stop count and an engine acknowledge that comes
