@@ -11,16 +11,19 @@ core clock is 1.0625 GHz; the head builds a 1.2 GHz speed grade.
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: release 1.1, at commit a1a00ce, stays the signed-off release:
-SIGNOFF PASS and every target of the project's own check met on run 014
-(runs/014), with core_clk at the specification's 1.0625 GHz. The head builds
-a 1.2 GHz speed grade (core_clk at 833.333 ps in func and capture), which is
-not released. Its first clean run, run 017 at 32cc762, met setup and hold in
-every mode (+21.3 ps at SS in func and capture) but gave SIGNOFF FAIL on
-power and IR drop, whose workload runs core_clk at the bench's 941.176 ps,
-and missed the clock-path slew target at one pin (81.7 ps against 75 ps at
-SS). Both stand in `signoff/pending` (runs/017); the head since carries a
-fix for the second, seen at the tree stage only.** The block is one flat
+**Status: run 018 (runs/018) is signed off at the specification's 1.0625 GHz:
+a clean clone at dde6e8a laid the design out (`make -j4 finish handoff`,
+3 h 7 min), and `make signoff SIGNOFF_FLAGS=--record` at ded7fd4, whose
+changes since dde6e8a touch no stage input (every stage reported up to
+date), gave SIGNOFF PASS oeq: 27 passed, with setup +32.1 ps at SS, hold
++2.0 ps, 55,427 standard cells, 8,187 um2, SLVT 10.6%, power 102.72 mW at
+TT. The project's target check passed: core_clk insertion 340.3 ps, skew
+51.4 / 39.2 ps (SS / FF), clock-path slew 59.8 ps, and scan_en to every SE
+pin 1,875.4 ps against its bound of 1,882.4 ps (two core_clk periods), a
+thin margin. hresetn is timed as an AHB input in every mode. The 1.2 GHz
+grade is set aside; its scripts of release 1.1's named fixes stand in
+`eco/release-1.1/` and run at a1a00ce. All figures rest on the fake SRAMs'
+typical-only views and are estimates.** The block is one flat
 level, so sign-off's levels item does not apply. The RTL is frozen
 (doc/plan.rst, RTL freeze), and the outline is the one declared at freeze.
 
