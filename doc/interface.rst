@@ -378,7 +378,7 @@ An update ends in exactly one of these ways, after which BUSY is 0:
    * - CONTROL.ABORT or smp_rst_n before the set's last beat is taken, or core_rst_n
      - ABORTED
      - ERROR
-     - none, or cut short
+     - none, cut short, or whole (core_rst_n after the last beat)
 
 A band that fails still lets the other band's Gram and solve run, so both
 FAIL bits are known at the end. UPDATE_COUNT counts updates that end with DONE.

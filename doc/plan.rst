@@ -592,15 +592,15 @@ specification adds a fixed power to each instance of a macro (8 x 4.0 mW,
 2 x 2.5 mW and 2 x 1.5 mW, 40.0 mW in all), which the report adds as
 sign-off does. The macros' figures are therefore estimates.
 
-.. list-table:: Power of runs/010's layout in milliwatts (estimates)
+.. list-table:: Power of runs/018's layout in milliwatts (estimates)
    :header-rows: 1
 
    * - group
      - TT
      - SS
    * - core_clk
-     - 20.00
-     - 17.57
+     - 20.30
+     - 17.96
    * - smp_clk
      - 0.98
      - 0.87
@@ -611,21 +611,19 @@ sign-off does. The macros' figures are therefore estimates.
      - 0.01
      - 0.02
    * - macros, from their views
-     - 41.19
-     - 41.19
+     - 41.18
+     - 41.18
    * - macros, the specification's figure
      - 40.00
      - 40.00
    * - total
-     - 102.43
-     - 99.91
+     - 102.72
+     - 100.29
 
-``make power-report`` ran at commit 611d969 on run 010's final database, in
-the clone of that run. Sign-off's power check read 102.5 mW at TT on the
-same layout (runs/010). Leakage is 0.12 mW of core_clk's 20.0 mW at TT and
-0.87 mW of its 17.6 mW at SS. On runs/007's layout the report gave 102.28
-mW at TT and 99.75 mW at SS (core_clk 19.85 and 17.41 mW); on runs/006's,
-before its eco, 102.30 and 99.76 mW; on runs/004's, 100.80 and 98.15 mW.
+``make power-report`` ran on run 018's final database, in the clone of that
+run. Sign-off's power check read 102.8 mW at TT on the same layout
+(runs/018). Leakage is 0.12 mW of core_clk's 20.3 mW at TT and 0.88 mW of
+its 18.0 mW at SS.
 
 Clock trees
 -----------
@@ -748,14 +746,15 @@ against 4,596 (runs/012).
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 38e94ba, the last change to ``rtl/``. The bench
-covers 99.2% of the RTL's lines and 98.8% of its branches with no exclusions,
-and catches 26 of 30 mutants and 15 of 20 control mutants (sign-off run of
-runs/003). From here an RTL change needs a reason from a report, a review or
-a failing test, and the change is recorded with that reason.
+The RTL is frozen as of commit dde6e8a, the last change to ``rtl/``. The bench
+covers 99.2% of the RTL's lines (2,264 of 2,283) and 98.7% of its branches
+(1,009 of 1,022) with no exclusions, and catches 26 of 30 mutants and 16 of
+20 control mutants (sign-off of runs/018). An RTL change needs a reason from
+a report, a review or a failing test, and the change is recorded with that
+reason.
 
 The outline at freeze is the L of this plan at 52% utilization, with a
 bounding box of 264.870 x 176.580 um (46,770.7 um2) on the placement grid and
 the notch above x = 158.922 um and y = 97.200 um. The L itself covers
 38,360.6 um2. Later syntheses keep this box, so the floorplan's utilization
-follows the netlist (51.9% for the netlist of runs/005).
+follows the netlist (52.1% for the netlist of runs/018).

@@ -645,21 +645,15 @@ The survivors change nothing that the interface notes define at the ports.
 Results
 ~~~~~~~
 
-All ten runs pass on the RTL under ``signoff run --only design,bench``,
-which reports 39.1 s of processor time for the runs, 9.0 s of it for
-``stream_end``. On a busier machine the same runs took 51.2 s, 11.2 s of it
-for ``stream_end``. ``update_cycles`` is 137,351. The nine runs simulate
-1,281 us in all. Coverage is 99.2% of lines and 98.7% of branches, and the
-branches of the stream stop's modules that no run reaches are a done that
-arrives during the core's stop count and an engine acknowledge that comes
-before the solve or arm channel of its step has finished. ``test_modes``,
-``ahb`` and ``phases`` also pass from all-ones and from random start states
-and with seed 3. The nine runs before ``stream_end`` pass on the synthesized
-netlist ``build/oeq/1_synth.v`` from all-ones, built with the flattening and
-the cell models of signoff's gatesim, and ``test_modes`` also from two
-random starts. In the sign-off run of runs/004, gatesim passes those nine
-runs on the synthesized and on the final netlist, each from three random
-starts and from all-ones. ``stream_end`` has not yet run on a netlist.
+All nine runs pass on the RTL in the sign-off of runs/018, which reports
+48.7 s of simulation for them. ``update_cycles`` is 137,351. The nine runs
+simulate 1,281 us in all. Coverage is 99.2% of lines and 98.7% of
+branches, and the branches of the stream stop's modules that no run reaches
+are a done that arrives during the core's stop count and an engine
+acknowledge that comes before the solve or arm channel of its step has
+finished. In the same sign-off, gatesim passes the nine runs on the
+synthesized and on the final netlist, each from three random starts and
+from all-ones, the stream-end updates at the end of ``ahb`` among them.
 
 Netlist checks
 --------------
@@ -773,9 +767,8 @@ every delay to 10 ps, so the run uses copies with 1ps/1fs.
 Icarus finds every SDF entry by a search of the whole flat top, which makes
 a full annotation slow (about 80 minutes at SS). ``icarus_sdf.py`` therefore
 keeps only the cells and interconnects in the fan-in of the three clock
-roots (pin Y of the two controllers' muxes and of the hclk mux): 67 cells on
-the layouts of runs/006 and runs/007, and 68 on runs/010's, with the hclk
-port buffer. Nothing outside that fan-in can change a root, so
+roots (pin Y of the two controllers' muxes and of the hclk mux), 63 cells
+on the layout of runs/018. Nothing outside that fan-in can change a root, so
 the pulse checks see the delays that matter to them. The converter also
 renames the flat instances (Icarus splits SDF paths at every dot), merges
 conditional paths into one triple that spans them, and leaves out the
@@ -880,9 +873,8 @@ What is not covered
 Results
 ~~~~~~~
 
-The table gives the figures of runs/014 (release 1.1), where the checks ran as
-parts of ``make signoff`` on that run's netlists; runs/010 (release 1.0) gave
-the same results on its own netlists, with the figures noted.
+The table gives the figures of runs/018, where the checks ran as parts of
+``make signoff`` on that run's netlists.
 
 .. list-table::
    :header-rows: 1
@@ -891,39 +883,33 @@ the same results on its own netlists, with the figures noted.
      - netlist
      - result
    * - controller
-     - ``build/oeq/1_synth.v`` of runs/014 (the same file as in runs/013)
+     - ``build/oeq/1_synth.v`` of runs/018
      - Pass: two full-width pulses per window from the selected controller
        with scan_en falling at each phase, none in shift, none with
        test_domain 00 or 11, and no runt on the hclk root when test_mode
        changes under reset.
    * - xcheck
-     - ``1_synth.v`` of runs/014
+     - ``1_synth.v`` of runs/018
      - Pass: 1,277 core_clk and 300 hclk cycles with no unknown control
-       output, and ID reads 0x4F455131. On runs/004's netlist it failed with
-       1,274 errors, because coef_first, coef_last and coef_enable stayed X
-       while coef_valid was 0 after the reset, which the RTL now prevents.
+       output, and ID reads 0x4F455131.
    * - scan_shift
-     - ``build/oeq/6_final.v`` of runs/014 and its ``scan_chains.txt``
-     - Pass: 16 chains, fifteen of 469 flops and one of 468, 7,503 flops in
-       all, with the two lockup latches.
+     - ``build/oeq/6_final.v`` of runs/018 and its ``scan_chains.txt``
+     - Pass: 16 chains, seven of 470 flops and nine of 469, 7,511 flops in
+       all, with two lockup latches.
    * - controller_ss, controller_ff
-     - ``6_final.v`` of runs/014 with SDF from its ``6_final.odb`` and
-       ``6_final.spef``, the roots' fan-in annotated (63 cells; runs/010: 68)
+     - ``6_final.v`` of runs/018 with SDF from its ``6_final.odb`` and
+       ``6_final.spef``, the roots' fan-in annotated (63 cells)
      - Pass at both corners, with the same windows as the zero-delay run.
-       Port to root in functional mode: core 62.3 ps, smp 64.1 ps, hclk
-       48.3 ps at SS; 36.0, 36.9 and 28.2 ps at FF (runs/010: 62.4, 64.2
-       and 61.1 ps at SS, with the hclk port buffer of its eco stage;
-       runs/007: hclk 57.6 and 32.0 ps, before that buffer). On runs/004's
-       layout a run at SS with the whole SDF annotated (62,837 cells; the
-       macros' pins and paths left out, since their models have no specify
-       block) also passed; it was not repeated on a later layout.
+       Port to root in functional mode: core 62.3 ps, smp 64.6 ps, hclk
+       48.4 ps at SS; 36.0, 37.1 and 28.3 ps at FF. A run at SS with the
+       whole SDF annotated passed on runs/004's layout only (62,837 cells;
+       the macros' pins and paths left out, since their models have no
+       specify block).
    * - the five demonstrations
      - as above
-     - Each check rejects its faulty netlist (runs/006, runs/007, runs/010
-       and runs/014). In runs/014 the DR5 fault gives 18 errors without
-       delays, 16 at SS and 14 at FF (runt high phases on the core root).
-       The scan_shift demonstration first stopped in its mutator on
-       runs/006, since a hold buffer now sits on the link that it bypasses;
-       the mutator follows buffers and inverters since then, and the check
-       rejects the result (chain 0 traces 468 of 469 flops, 131
-       mismatches).
+     - Each check rejects its faulty netlist. The DR5 fault gives 18 errors
+       without delays, 13 at SS and 14 at FF (runt high phases on the core
+       root). The xcheck fault (coef_valid with no reset) gives 1,278
+       errors. The scan_shift fault bypasses the second flop of chain 0,
+       following buffers and inverters on the link, and the check rejects
+       it (chain 0 traces 468 of 469 flops, 131 mismatches).

@@ -236,3 +236,13 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers; drc and lvs pass
      - 8,512 (standard cells, sign-off)
      - 017_release_1_2.rst
+   * - 018
+     - dde6e8a (clean clone, ``make -j4 finish handoff``); sign-off at 8271c6f and ded7fd4 with every stage up to date
+     - sign-off: SIGNOFF PASS, every target met (second attempt; the first failed on two pending rows left from the grade); 2,097 hold buffers
+     - +32.1 (func and capture, sign-off)
+     - 0
+     - +2.0 (FF, every mode, sign-off)
+     - 0 gcells
+     - 0 router markers after 11 iterations, no eco routing; drc and lvs pass
+     - 8,187 (standard cells, sign-off)
+     - 018_stream_stop_signoff.rst
