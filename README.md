@@ -15,10 +15,10 @@ runs at 1.0625 GHz (941.176 ps).
 clone at dde6e8a (`make -j4 finish handoff`, 3 h 7 min). At ded7fd4, where
 every stage was up to date, `signoff run signoff/oeq.toml --record` gave
 SIGNOFF PASS oeq: 27 passed, and the project's netlist, target and abstract
-checks passed in `make signoff` at 8271c6f. Every timing and power figure rests on the
-fake SRAM macros' typical-only views, so each is an estimate. The block is
-one flat level, so sign-off's levels item and flat timing across a
-hierarchy do not apply. The RTL is frozen at dde6e8a (Plan, RTL freeze),
+checks passed in `make signoff` at 8271c6f. Every timing and power figure
+rests on the fake SRAM macros' typical-only views, so each is an estimate.
+The block is one flat level, so sign-off's levels item and flat timing
+across a hierarchy do not apply. The RTL is frozen at dde6e8a (Plan, RTL freeze),
 and the outline is the one declared at freeze.
 
 ## Targets
