@@ -99,9 +99,9 @@ add up to about 4 hours 15 minutes.
 `eco/release-1.1/` keeps release 1.1's eco-stage scripts that moved clock
 pins and added a port buffer by name. The head's flow does not run them.
 
-`make ci` took 1,193 to 1,667 s in clean clones with an empty HOME (seven
-runs), and 1,384 s in the landing check at 26c1a6c, against an aim of
-20 minutes. Placement, 15 to 17 minutes in CI, is its longest part.
+`make ci` took 1,193 to 1,667 s in clean clones with an empty HOME (eight
+runs, the last 1,293 s at b380f62), and 1,384 s in the landing check at
+26c1a6c, against an aim of 20 minutes. Placement, 15 to 17 minutes in CI, is its longest part.
 
 ## Layout of the repository
 
