@@ -175,6 +175,7 @@ Failed or unchecked
 * The eco left 34 func paths under its 10 ps hold margin, worst +2.0 ps.
 * Mutants 2, 7, 19 and 27 of all modules and 95, 101, 103 and 105 of the
   control draw survive. 103 lies in the sequencer's request raise for the
-  capture step, which dde6e8a changed.
+  capture step, which dde6e8a changed. The verification notes argue for
+  each that no port can show it, and no tool proved any equivalent.
 * ``make hold-census`` ran afterwards on the same build folder. The
   setup diagnosis and ``make bench-extra`` did not run on this layout.

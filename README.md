@@ -71,8 +71,9 @@ None of these is a failed check.
   `window_fault`). Found by reading the RTL; no test aims at a split
   capture there.
 * Eight mutants of the sign-off draw survive: 2, 7, 19 and 27 of all
-  modules and 95, 101, 103 and 105 in control logic (run 018's sign-off
-  log names each). They have no new test yet.
+  modules and 95, 101, 103 and 105 in control logic. The verification
+  notes (Mutation score) argue for each that no port can show it. No tool
+  proved any of them equivalent.
 * In run 018 the sign-off's lock item had no lock to compare in the clone's
   folder and did not apply. `signoff run --only lock` passed at the head in
   the working checkout (3 of 3 items). The layout and the sign-off ran at
