@@ -160,11 +160,32 @@ ci-flow: place
 	$(MAKE) --no-print-directory -j4 check-floorplan check-floorplan-fails check-sdc check-sdc-fails \
 	  check-layout check-layout-fails early
 
+# FOREIGN RESET READS
+# Each copy of a reset released on another clock is read by at most one flop of that clock.
+# The demonstration connects the register file to core_reset_in_h in place of the
+# sequencer's registered copy, and the check must reject it.
+RESET_READS_DIR = $(BUILD_DIR)/reset_reads
+
+.PHONY: check-reset-reads check-reset-reads-fails
+check-reset-reads:
+	$(PYTHON) tests/netlist/reset_reads.py --files "$(rtl_files)" --lanes $(LANES) --out $(RESET_READS_DIR)/rtl
+
+check-reset-reads-fails:
+	rm -rf $(RESET_READS_DIR)/faulty && mkdir -p $(RESET_READS_DIR)/faulty/rtl
+	cp $(rtl_files) $(RESET_READS_DIR)/faulty/rtl/
+	sed -i 's/^    \.core_reset_seen   (core_reset_seen_h),$$/    .core_reset_seen   (core_reset_in_h),/' $(RESET_READS_DIR)/faulty/rtl/oeq.sv
+	! cmp -s rtl/oeq.sv $(RESET_READS_DIR)/faulty/rtl/oeq.sv
+	$(PYTHON) tests/netlist/reset_reads.py --files "$(addprefix $(RESET_READS_DIR)/faulty/,$(rtl_files))" --lanes $(LANES) \
+	  --out $(RESET_READS_DIR)/faulty > $(RESET_READS_DIR)/faulty/check.log 2>&1; status=$$?; cat $(RESET_READS_DIR)/faulty/check.log; \
+	  test $$status -ne 0 && grep -q '^FAIL core_reset_in_h .*more than one flop reads it' $(RESET_READS_DIR)/faulty/check.log && \
+	  echo "the check rejected the faulty RTL, as it must"
+
 # CI
 # The function checks, the model tests and the flow run side by side: signoff
 # takes up to four cores, the flow THREADS.
 ci:
 	$(MAKE) --no-print-directory -j3 ci-function ci-flow ci-model
+	$(MAKE) --no-print-directory check-reset-reads check-reset-reads-fails
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -221,7 +242,7 @@ signoff: finish handoff
 	@mkdir -p $(SIGNOFF_LOGS); \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/1_signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory netlist-checks > $(SIGNOFF_LOGS)/2_netlist_checks.log 2>&1 & netlist=$$!; \
-	$(MAKE) --no-print-directory -k check-targets check-targets-fails > $(SIGNOFF_LOGS)/3_targets.log 2>&1 & targets=$$!; \
+	$(MAKE) --no-print-directory -k check-targets check-targets-fails check-reset-reads check-reset-reads-fails > $(SIGNOFF_LOGS)/3_targets.log 2>&1 & targets=$$!; \
 	$(MAKE) --no-print-directory -k check-abstract check-abstract-fails > $(SIGNOFF_LOGS)/4_abstract.log 2>&1 & abstract=$$!; \
 	failed=0; \
 	for part in $$run $$netlist $$targets $$abstract; do wait $$part || failed=1; done; \

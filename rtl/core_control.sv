@@ -90,6 +90,8 @@ module core_control (
   logic           eng_stop_sync;
   logic           solve_req_sync;
   logic           window_req_sync;
+  logic           h_reset_seen;     // one registered copy of each foreign reset
+  logic           smp_reset_seen;
   logic           eng_live;
   logic           solve_live;
   logic           window_live;
@@ -160,10 +162,23 @@ module core_control (
 
   assign settled = settle[1];
 
+  // FOREIGN RESETS
+  // hresetn and smp_rst_n assert here asynchronously. Each passes one flop, and every
+  // channel reads that copy, so all of them see the assertion at the same edge.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      h_reset_seen   <= 1'b0;
+      smp_reset_seen <= 1'b0;
+    end else begin
+      h_reset_seen   <= h_reset_sync_in;
+      smp_reset_seen <= smp_reset_in_core;
+    end
+  end
+
   // An hresetn seen here stands for a fallen request, because the sequencer is in reset.
-  assign eng_live    = eng_req_sync & ~h_reset_sync_in;
-  assign solve_live  = solve_req_sync & ~h_reset_sync_in;
-  assign window_live = window_req_sync & ~h_reset_sync_in;
+  assign eng_live    = eng_req_sync & ~h_reset_seen;
+  assign solve_live  = solve_req_sync & ~h_reset_seen;
+  assign window_live = window_req_sync & ~h_reset_seen;
 
   // ENGINE CHANNEL
   // A request is taken only after it has been seen low since reset, so a request left high
@@ -174,7 +189,7 @@ module core_control (
                       ((step_code == STEP_GRAM) & gram_done) |
                       ((step_code == STEP_STREAM) & stream_done);
   assign eng_stopped = eng_stop_sync & (step_code == STEP_STREAM);
-  assign eng_cut    = (eng_state == CHANNEL_RUN) & (~eng_live | ((step_code == STEP_CAPTURE) & smp_reset_in_core) | eng_stopped);
+  assign eng_cut    = (eng_state == CHANNEL_RUN) & (~eng_live | ((step_code == STEP_CAPTURE) & smp_reset_seen) | eng_stopped);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -94,6 +94,7 @@ module oeq #(
   logic core_reset_in_smp;
   logic core_reset_in_h;
   logic smp_reset_in_h;
+  logic core_reset_seen_h;
 
   reset_sync u_core_reset (
     .clk        (core_clock),
@@ -752,7 +753,7 @@ module oeq #(
     .update_done       (update_done),
     .update_error      (update_error),
     .solve_owned       (solve_owned),
-    .core_reset_in_h   (core_reset_in_h),
+    .core_reset_seen   (core_reset_seen_h),
     .window_req        (window_req),
     .window_band       (window_band),
     .window_address    (window_address),
@@ -779,6 +780,7 @@ module oeq #(
     .pivot_threshold  (pivot_threshold),
     .core_reset_in_h  (core_reset_in_h),
     .smp_reset_in_h   (smp_reset_in_h),
+    .core_reset_seen  (core_reset_seen_h),
     .window_busy      (window_busy),
     .arm_req          (arm_req),
     .arm_coarse_delay (arm_coarse_delay),

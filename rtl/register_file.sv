@@ -37,7 +37,7 @@ module register_file (
   input  logic        update_done,
   input  logic        update_error,
   input  logic [1:0]  solve_owned,
-  input  logic        core_reset_in_h,
+  input  logic        core_reset_seen,     // registered copy of core_reset_in_h from the sequencer
 
   // Memory window channel
   output logic        window_req,
@@ -245,9 +245,11 @@ module register_file (
   );
 
   // Ownership and the core reset are judged in the address phase, with the band just written.
-  assign window_denied   = access_write | core_reset_in_h | (window_select_next ? solve_owned[1] : solve_owned[0]);
+  // The core reset is read only through the sequencer's flop, so the window and the bus
+  // response take its assertion at the same edge.
+  assign window_denied   = access_write | core_reset_seen | (window_select_next ? solve_owned[1] : solve_owned[0]);
   assign window_start    = access_valid & window_region & ~window_denied;
-  assign window_fault    = window_pending & core_reset_in_h;
+  assign window_fault    = window_pending & core_reset_seen;
   assign window_complete = window_pending & (window_fault | (window_req & window_ack_sync));
 
   always_ff @(posedge clk) begin

@@ -20,6 +20,7 @@ module sequencer (
   // Foreign resets and window reads
   input  logic         core_reset_in_h,
   input  logic         smp_reset_in_h,
+  output logic         core_reset_seen,     // the hclk domain's one registered copy of core_reset_in_h
   input  logic [1:0]   window_busy,
 
   // Arm channel to smp_clk
@@ -87,8 +88,7 @@ module sequencer (
   logic        overflow;
   logic        aborted;
   logic [31:0] start_index;
-  logic        core_reset_seen;     // one registered copy, so every use sees the same assertion
-  logic        smp_reset_seen;
+  logic        smp_reset_seen;      // one registered copy, so every use sees the same assertion
   logic        core_reset_last;
   logic        smp_reset_last;
 

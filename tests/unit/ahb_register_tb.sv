@@ -57,6 +57,16 @@ module ahb_register_tb;
   reset_sync u_core_reset_in_h (.clk(hclk), .reset_n_in(core_rst_n), .test_mode(1'b0), .reset_out(core_reset_in_h));
   reset_sync u_hreset_in_core (.clk(core_clk), .reset_n_in(hresetn), .test_mode(1'b0), .reset_out(h_reset_in_core));
 
+  // The sequencer's registered copy of core_reset_in_h
+  logic core_reset_seen;
+
+  always_ff @(posedge hclk) begin
+    if (h_reset)
+      core_reset_seen <= 1'b0;
+    else
+      core_reset_seen <= core_reset_in_h;
+  end
+
   // AHB SIGNALS
   logic        hsel = 1'b0;
   logic [11:0] haddr = '0;
@@ -164,7 +174,7 @@ module ahb_register_tb;
     .update_done       (update_done),
     .update_error      (update_error),
     .solve_owned       (solve_owned),
-    .core_reset_in_h   (core_reset_in_h),
+    .core_reset_seen   (core_reset_seen),
     .window_req        (window_req),
     .window_band       (window_band),
     .window_address    (window_address),

@@ -111,6 +111,7 @@ module sequencer_tb;
     .diag_load        (diag_load),
     .pivot_threshold  (pivot_threshold),
     .core_reset_in_h  (core_reset_in_h),
+    .core_reset_seen  (),
     .smp_reset_in_h   (smp_reset_in_h),
     .window_busy      (window_busy),
     .arm_req          (arm_req),
