@@ -7,7 +7,7 @@ against the floorplan, timing budgets across boundaries and corners, the clock
 and power plans, and the design's own hazards. A second reading of the plan
 added the cases R1 to R5, and the stop of the stream step (Bekasi-OEQ plan,
 Step handshake) was reviewed the same way when it was added, with the cases
-S1 to S5. Each row gives the failing case, its severity, the
+S1 to S5. S6 extends S1 to the other readers of a foreign reset. Each row gives the failing case, its severity, the
 fix now in the specification, and the test or run that covers it. Bench runs
 are named as ``+test=NAME`` of the top-level testbench.
 
@@ -217,3 +217,15 @@ are named as ``+test=NAME`` of the top-level testbench.
        every step, even after the last beat.
      - no run, since it needs core_rst_n within a few hclk cycles after the
        last beat
+   * - S6
+     - serious
+     - The register file read core_reset_in_h directly. With core_rst_n
+       falling just before the hclk edge of a window read's address phase,
+       window_pending's flop took the assertion and the AHB slave's response
+       flops did not, so the slave waited one cycle and then ended the read
+       OKAY with the register at the next address on the bus. The core
+       control read h_reset_in_core and smp_reset_in_core the same way.
+     - The register file reads the sequencer's registered copy, and the core
+       control takes each copy through one flop of its own.
+     - ``make check-reset-reads`` and its demonstration
+       ``check-reset-reads-fails``

@@ -218,7 +218,8 @@ fetched from core_clk. Every ERROR response takes the usual two cycles.
      - ERROR, no effect
    * - window read of a solve RAM that an engine owns
      - ERROR
-   * - window read while core_clk is in reset
+   * - window read while core_clk is in reset, or one in progress when
+       core_rst_n asserts
      - ERROR
    * - transfer while hresetn is asserted
      - ignored, hreadyout high, hresp OKAY

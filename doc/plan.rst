@@ -107,9 +107,13 @@ In test mode the synchronizer is bypassed and the reset port drives the
 domain directly.
 
 Each domain also carries a synchronized copy of the other two domains'
-resets. A copy asserts asynchronously, so the sequencer reads each through
-one more flop before its edge, its stop and its request raises use it. A
-reset of one domain alone therefore aborts all work that crosses into it:
+resets. A copy asserts asynchronously, so where it is read rather than used
+as a unit's reset, one flop of the receiving domain takes it and every user
+reads that flop. On hclk the sequencer's flop serves the sequencer and the
+register file's window. On core_clk the core control has one flop for each
+copy. The FIFO sides and the coefficient stream take the copies as their
+reset. A reset of one domain alone therefore aborts all work that crosses
+into it:
 
 * core_rst_n alone: the core engines stop, coef_valid falls, both FIFOs are
   flushed on both sides, and the sequencer ends the update with

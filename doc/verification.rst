@@ -814,6 +814,28 @@ sampled 100 ps before the rising edge. From cycle L on, scan_out of a chain
 of length L must equal the bit applied L cycles earlier, inverted when the
 chain inverts. A lockup latch adds no cycle.
 
+Foreign reset reads
+~~~~~~~~~~~~~~~~~~~
+
+``make check-reset-reads`` runs ``tests/netlist/reset_reads.py`` on the RTL,
+not on a netlist. Yosys elaborates ``oeq`` (proc, flatten, opt_dff), and the
+script finds every ``reset_sync`` and the clock and reset port that it
+joins. A copy whose reset port belongs to another clock is traced forward
+through combinational cells to the flops that it reaches. The trace stops
+at an input of a unit named ``reset`` or ending in ``_reset``, since there
+the copy resets that unit. The check fails when more than one flop bit reads
+a copy, when a copy reaches a macro pin or an output port of the block, or
+when a ``reset_sync`` joins an unknown clock or reset.
+
+``make check-reset-reads-fails`` copies the RTL, connects the register
+file's ``core_reset_seen`` to core_reset_in_h, and passes only when the check
+reports core_reset_in_h with more than one reader. Both targets run in
+``make ci`` and in ``make signoff``.
+
+The check is structural. It does not simulate a split capture, and it takes
+the unit reset ports by their names, so a port named as a reset and read as
+data would be passed unseen.
+
 Faulty inputs
 ~~~~~~~~~~~~~
 

@@ -130,16 +130,17 @@ scratch disk.
 
 | command | does |
 |---|---|
-| `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, and the flow through placement with its checks and `signoff run --early` |
+| `make ci` | the CI test: sign-off of lock, design, bench, coverage and mutants, the model self-test, the flow through placement with its checks and `signoff run --early`, and the foreign reset check |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make eco` | the tree, route and eco stages: Vt swaps for setup, hold and slew in each mode on the route stage's extraction, with no routing (the finish starts from it) |
-| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks, the target check and the abstract check, each with its failing-input demonstration |
+| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run signoff/oeq.toml`, the project's netlist checks, the target check, the foreign reset check and the abstract check, each with its failing-input demonstration |
 | `make power-report` | power of the final layout at TT and SS by clock domain and for the macros, with the workload's activity |
 | `make layout-picture` | the picture above, from the final layout |
 | `make hold-census` | hold buffers of the final layout by stage and endpoint, and the scan links' hold with and without them |
 | `make setup-diagnosis` | setup at SS of a routed layout by launching and capturing unit, and its worst 20 paths stage by stage (`DIAGNOSIS_ODB`, `DIAGNOSIS_SPEF` name another layout) |
 | `make handoff` | GDS, LEF abstract, Liberty and SPEF at SS and FF, netlist and an SDC per mode in `build/oeq/handoff/` |
 | `make check-targets`, `make check-abstract` | the targets that sign-off does not measure, and the abstract against the layout |
+| `make check-reset-reads` | each reset copy released on another clock is read by at most one flop of that clock (RTL) |
 | `make bench-extra` | thirteen bench runs outside CI: DR2 cases, the remaining coefficient sets, late resets, cut sets, reset sweeps and stream-end sweeps |
 | `make place-report` | density map and coefficient port paths of the placement |
 | `make -C tests/unit` | unit testbenches |
