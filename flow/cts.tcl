@@ -760,6 +760,29 @@ repair_hold $::env(CTS_HOLD_MARGIN)
 unset_path_exceptions -hold -to $scan_inputs
 repair_scan_chains $build_dir/scan_chains.txt
 
+# CLOCK NET TYPE
+# The root buffers' output nets come from the netlist through insert_buffer and
+# keep the signal type, and the global router keeps only nets of the clock type
+# to CLOCK_LAYERS. In run 019 the core_clk root net, from the root buffer to the
+# four trunk repeaters, took 62 um of M3 and 30 um of M2 and read 77.2 ps at
+# u_core_clock_trunk_1/A at the fast corner, over the 75 ps clock slew limit;
+# on M5 and M6 in run 018 it read 57.3 ps. Each root net, and each net from a
+# functional clock port to its controller, is given the clock type here.
+foreach port {core_clk smp_clk hclk} {
+  set port_net [[$block findBTerm $port] getNet]
+  $port_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      [$output getNet] setSigType CLOCK
+    }
+  }
+}
+foreach net $root_nets {
+  $net setSigType CLOCK
+  puts "cts: [$net getName] given the clock type"
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
