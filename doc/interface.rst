@@ -220,7 +220,8 @@ fetched from core_clk. Every ERROR response takes the usual two cycles.
      - ERROR
    * - window read while core_clk is in reset, or one in progress when
        core_rst_n asserts
-     - ERROR
+     - ERROR, or the stored word when core_rst_n asserts in the read's last
+       two hclk cycles
    * - transfer while hresetn is asserted
      - ignored, hreadyout high, hresp OKAY
 
