@@ -750,10 +750,11 @@ against 4,596 (runs/012).
 RTL freeze
 ----------
 
-The RTL is frozen as of commit dde6e8a, the last change to ``rtl/``. The bench
-covers 99.2% of the RTL's lines (2,264 of 2,283) and 98.7% of its branches
-(1,009 of 1,022) with no exclusions, and catches 26 of 30 mutants and 16 of
-20 control mutants (sign-off of runs/018). An RTL change needs a reason from
+The RTL is frozen as of commit 3eb841e, the last change to ``rtl/``. On the
+RTL of dde6e8a, the one before it, the bench covered 99.2% of the RTL's lines
+(2,264 of 2,283) and 98.7% of its branches (1,009 of 1,022) with no
+exclusions, and caught 26 of 30 mutants and 16 of 20 control mutants
+(sign-off of runs/018). An RTL change needs a reason from
 a report, a review or a failing test, and the change is recorded with that
 reason.
 

@@ -11,15 +11,20 @@ runs at 1.0625 GHz (941.176 ps).
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: signed off.** Run 018 (runs/018) laid the design out in a clean
-clone at dde6e8a (`make -j4 finish handoff`, 3 h 7 min). At ded7fd4, where
-every stage was up to date, `signoff run signoff/oeq.toml --record` gave
-SIGNOFF PASS oeq: 27 passed, and the project's netlist, target and abstract
-checks passed in `make signoff` at 8271c6f. Every timing and power figure
-rests on the fake SRAM macros' typical-only views, so each is an estimate.
-The block is one flat level, so sign-off's levels item and flat timing
-across a hierarchy do not apply. The RTL is frozen at dde6e8a (Plan, RTL freeze),
-and the outline is the one declared at freeze.
+**Status: the head is not signed off.** The last finished and signed-off
+layout is run 018 (runs/018), laid out in a clean clone at dde6e8a
+(`make -j4 finish handoff`, 3 h 7 min). At ded7fd4, where every stage was up
+to date, `signoff run signoff/oeq.toml --record` gave SIGNOFF PASS oeq: 27
+passed, and the project's netlist, target and abstract checks passed in
+`make signoff` at 8271c6f. Run 018's RTL still has the fault of design review
+S6: its register file reads core_reset_in_h without a registered copy, so a
+window read that core_rst_n meets can end OKAY with another register's value.
+The head's RTL change 3eb841e mends it and is not laid out, and a clean
+`make signoff` at the head lays out that RTL, not run 018's. Every timing and
+power figure rests on the fake SRAM macros' typical-only views, so each is an
+estimate. The block is one flat level, so sign-off's levels item and flat
+timing across a hierarchy do not apply. The RTL is frozen at 3eb841e (Plan,
+RTL freeze), and the outline is the one declared at freeze.
 
 ## Targets
 
@@ -66,10 +71,6 @@ None of these is a failed check.
 * The layout holds 2,097 hold buffers, against 1,855 in release 1.1. The
   tree stage's rules for macros add leaves and clone gates, and the tree
   and shift stages insert 1,320 and 647 of them (`make hold-census`).
-* The register file reads core_reset_in_h, which asserts asynchronously to
-  hclk, without the sequencer's registered copy (`window_denied`,
-  `window_fault`). Found by reading the RTL; no test aims at a split
-  capture there.
 * Eight mutants of the sign-off draw survive: 2, 7, 19 and 27 of all
   modules and 95, 101, 103 and 105 in control logic. The verification
   notes (Mutation score) argue for each that no port can show it. No tool
@@ -85,20 +86,20 @@ None of these is a failed check.
 
 ## Rebuilding
 
-At the head every stage input is that of dde6e8a. In a clean clone, link
-`build/` to an empty folder and run `make -j4 signoff`, which lays the
-design out again from run 018's inputs and runs sign-off and the project's
-checks. Run 018's steps
-add up to about 4 hours 15 minutes.
+The head's RTL differs from run 018's by 3eb841e, and its tree stage from
+run 018's by 1164cff. In a clean clone, link `build/` to an empty folder and
+run `make -j4 signoff`, which lays the head's design out and runs sign-off and
+the project's checks. Run 018's steps added up to about 4 hours 15 minutes.
 
 | layout | commit | record |
 |---|---|---|
-| run 018 (signed off) | the head, or dde6e8a | runs/018 |
+| run 018 (signed off) | dde6e8a | runs/018 |
 | release 1.1 | a1a00ce | runs/014 |
 | release 1.0 | d51d807 | runs/010 |
 
 `eco/release-1.1/` keeps release 1.1's eco-stage scripts that moved clock
-pins and added a port buffer by name. The head's flow does not run them.
+pins and added a port buffer by name. They run at a1a00ce, release 1.1's
+commit; the head's flow does not run them.
 
 `make ci` took 1,193 to 1,667 s in clean clones with an empty HOME (eight
 runs, the last 1,293 s at b380f62), and 1,384 s in the landing check at
