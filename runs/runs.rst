@@ -246,3 +246,23 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers after 11 iterations, no eco routing; drc and lvs pass
      - 8,187 (standard cells, sign-off)
      - 018_stream_stop_signoff.rst
+   * - 019
+     - 3eb841e (clean clone, ``make -j4 signoff SIGNOFF_FLAGS=--record``)
+     - sign-off: SIGNOFF PASS, but ``make check-targets`` failed on clock-path slew (77.2 ps at u_core_clock_trunk_1/A, FF; limit 75 ps); not signed off
+     - +26.5 (func and capture, sign-off)
+     - 0
+     - +0.3 (FF, sign-off)
+     - 0 gcells
+     - 0 router markers after 16 iterations, no eco routing; drc and lvs pass
+     - 8,193 (standard cells, sign-off)
+     - 019_reset_mend_layout.rst
+   * - 020
+     - 1164cff (clean clone, ``make -j4 signoff SIGNOFF_FLAGS=--record``, one run)
+     - sign-off: SIGNOFF PASS, every target met; 1,912 hold buffers
+     - +25.0 (func and capture, sign-off)
+     - 0
+     - +0.7 (FF, shift, sign-off)
+     - 0 gcells
+     - 0 router markers after 16 iterations, no eco routing; drc and lvs pass
+     - 8,182 (standard cells, sign-off)
+     - 020_reset_mend_signoff.rst

@@ -11,45 +11,40 @@ runs at 1.0625 GHz (941.176 ps).
 
 ![routed layout](doc/images/oeq_layout.png)
 
-**Status: the head is not signed off.** The last finished and signed-off
-layout is run 018 (runs/018), laid out in a clean clone at dde6e8a
-(`make -j4 finish handoff`, 3 h 7 min). At ded7fd4, where every stage was up
-to date, `signoff run signoff/oeq.toml --record` gave SIGNOFF PASS oeq: 27
-passed, and the project's netlist, target and abstract checks passed in
-`make signoff` at 8271c6f. Run 018's RTL still has the fault of design review
-S6: its register file reads core_reset_in_h without a registered copy, so a
-window read that core_rst_n meets can end OKAY with another register's value.
-The head's RTL change 3eb841e mends it and is not laid out, and a clean
-`make signoff` at the head lays out that RTL, not run 018's. Every timing and
-power figure rests on the fake SRAM macros' typical-only views, so each is an
+**Status: signed off.** Run 020 (runs/020) laid the design out in a clean
+clone at 1164cff and signed it off in one `make -j4 signoff
+SIGNOFF_FLAGS=--record` (1 h 41 min, exit status 0): SIGNOFF PASS oeq: 27
+passed, and the project's netlist, target, foreign reset and abstract checks
+passed. The head's stage inputs are those of 1164cff. Every timing and power
+figure rests on the fake SRAM macros' typical-only views, so each is an
 estimate. The block is one flat level, so sign-off's levels item and flat
 timing across a hierarchy do not apply. The RTL is frozen at 3eb841e (Plan,
 RTL freeze), and the outline is the one declared at freeze.
 
 ## Targets
 
-The measured figures are those of run 018.
+The measured figures are those of run 020.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | core_clk period | 941.176 ps | 941.176 ps in every mode | sign-off |
 | update cycles, capture complete to last beat | 160,000 | 137,351 | bench `workload`, sign-off |
-| setup, func and capture, SS | 0 ps | +32.1 ps | sign-off |
-| setup, shift, SS | 0 ps | +233.3 ps | sign-off |
-| hold, every mode, SS / FF | 0 ps | +9.4 / +2.0 ps | sign-off |
-| insertion delay, core_clk / smp_clk, SS | 350 ps | 340.3 / 220.6 ps | `make check-targets` |
-| skew per domain, SS / FF | 80 ps | core_clk 51.4 / 39.2, smp_clk 22.4 / 20.3, hclk 43.0 / 30.1 ps | `make check-targets` |
-| clock-path slew, SS / FF | 75 ps (SDC) | 59.8 / 60.7 ps at clkbuf_regs_0_/A, 0 of 9,746 clock-tree pins over | `make check-targets` |
+| setup, func and capture, SS | 0 ps | +25.0 ps | sign-off |
+| setup, shift, SS | 0 ps | +215.9 ps | sign-off |
+| hold, every mode, SS / FF | 0 ps | +14.5 / +0.7 ps | sign-off |
+| insertion delay, core_clk / smp_clk, SS | 350 ps | 334.0 / 223.0 ps | `make check-targets` |
+| skew per domain, SS / FF | 80 ps | core_clk 40.0 / 31.7, smp_clk 31.1 / 27.8, hclk 43.3 / 29.6 ps | `make check-targets` |
+| clock-path slew, SS / FF | 75 ps (SDC) | 73.4 / 73.9 ps at clkbuf_regs_0_/A, 0 of 9,698 clock-tree pins over | `make check-targets` |
 | register and SRAM clock-pin slew, TT | 60 ps | 43.4 ps | `make check-targets`; sign-off's clocks item passes |
-| scan_en to every SE pin, SS (the project's bound, two core_clk periods) | 1,882.4 ps | 1,875.4 ps at u_solver.u_fma.s2_magnitude[72]/SE, 0 of 7,564 over | `make check-targets` |
+| scan_en to every SE pin, SS (the project's bound, two core_clk periods) | 1,882.4 ps | 1,741.0 ps at u_solver.u_fma.add_x[38]/SE, 0 of 7,562 over | `make check-targets` |
 | port budgets and skew at port registers | sign-off's budget | pass | sign-off |
-| SLVT share of cells | 35% | 10.6% (5,880 of 55,427 standard cells) | `make check-targets` |
-| static IR drop | 2.5% | 2.09% VDD (14.6 mV), 1.83% VSS | sign-off |
-| power at TT, workload | none | 102.8 mW (sign-off); 102.72 mW at TT and 100.29 mW at SS | sign-off, `make power-report` |
-| utilization of the L | 52% at the floorplan | 52.1% at the floorplan, 56.1% routed (21,512 of 38,361 um2) | `make check-targets` |
-| standard cells, LANES = 4 | about 50,000 | 50,131 at synthesis (sign-off's count), 55,427 in the final layout, 8,187 um2 | sign-off |
+| SLVT share of cells | 35% | 10.9% (6,027 of 55,289 standard cells) | `make check-targets` |
+| static IR drop | 2.5% | 2.08% VDD (14.6 mV), 1.82% VSS | sign-off |
+| power at TT, workload | none | 102.4 mW (sign-off); 102.33 mW at TT and 99.93 mW at SS | sign-off, `make power-report` |
+| utilization of the L | 52% at the floorplan | 52.1% at the floorplan, 56.1% routed (21,507 of 38,361 um2) | `make check-targets` |
+| standard cells, LANES = 4 | about 50,000 | 50,124 at synthesis (sign-off's count), 55,289 in the final layout, 8,182 um2 | sign-off |
 | router markers, DRC, LVS | none beyond a stock block's | 0 markers; drc and lvs pass | sign-off |
-| testbench coverage, lines / branches | 90% | 99.2% / 98.7% | sign-off |
+| testbench coverage, lines / branches | 90% | 99.1% / 98.6% | sign-off |
 | mutants caught, all / control | 85% / 70% | 86.7% / 80.0% (26 of 30, 16 of 20) | sign-off |
 
 The outline at RTL freeze is a bounding box of 264.870 x 176.580 um on the
@@ -62,23 +57,24 @@ share is from their typical views, and the total adds the specification's
 
 None of these is a failed check.
 
-* scan_en reaches its latest SE pin at 1,875.4 ps, 7.0 ps inside the bound.
-  A change to the scan_en tree or to the scan chains can cross it, and only
-  `make check-targets` would show it.
-* Hold at FF is +2.0 ps, since every hold repair works to 10 ps. After the
-  eco's hold passes, 34 paths in func mode remain under 10 ps.
-* core_clk insertion is 340.3 ps, 9.7 ps under the 350 ps limit.
-* The layout holds 2,097 hold buffers, against 1,855 in release 1.1. The
-  tree stage's rules for macros add leaves and clone gates, and the tree
-  and shift stages insert 1,320 and 647 of them (`make hold-census`).
+* Hold at FF is +0.7 ps in shift (scan_in[3] to a scan input) and +0.9 ps
+  in func (into the reference FIFO macro's write data, where a Vt swap
+  cannot help). Every hold repair works to 10 ps, and after the eco's hold
+  passes 40 paths in func mode remain under 10 ps.
+* The worst clock-path slew is 73.9 ps at clkbuf_regs_0_/A on the hclk
+  tree, 1.1 ps inside the 75 ps limit, against 60.7 ps in run 018. Only
+  `make check-targets` would show it crossing.
+* core_clk insertion is 334.0 ps, 16.0 ps under the 350 ps limit.
+* The layout holds 1,912 hold buffers, against 1,855 in release 1.1.
+  The tree stage's rules for macros add leaves and clone gates, and the tree
+  and shift stages insert 1,237 and 599 of them (`make hold-census`).
 * Eight mutants of the sign-off draw survive: 2, 7, 19 and 27 of all
   modules and 95, 101, 103 and 105 in control logic. The verification
   notes (Mutation score) argue for each that no port can show it. No tool
   proved any of them equivalent.
-* In run 018 the sign-off's lock item had no lock to compare in the clone's
-  folder and did not apply. `signoff run --only lock` passed at the head in
-  the working checkout (3 of 3 items). The layout and the sign-off ran at
-  two commits whose stage inputs are the same, not as one `make signoff`.
+* In run 020 the sign-off's lock item had no lock to compare in the clone's
+  folder and did not apply. `signoff run --only lock` passed in the
+  working checkout with the sign-off files of 1164cff (3 of 3 items).
 * The controller check with the whole SDF annotated ran on run 004's layout
   only; later layouts annotate the clock roots' fan-in.
 * The flow's own timing reports count at most 1,000 failing endpoints per
@@ -86,14 +82,15 @@ None of these is a failed check.
 
 ## Rebuilding
 
-The head's RTL differs from run 018's by 3eb841e, and its tree stage from
-run 018's by 1164cff. In a clean clone, link `build/` to an empty folder and
-run `make -j4 signoff`, which lays the head's design out and runs sign-off and
-the project's checks. Run 018's steps added up to about 4 hours 15 minutes.
+At the head every stage input is that of 1164cff. In a clean clone, link
+`build/` to an empty folder and run `make -j4 signoff`, which lays the
+design out again from run 020's inputs and runs sign-off and the project's
+checks; in run 020 it took 1 h 41 min on a machine that ran nothing else.
 
 | layout | commit | record |
 |---|---|---|
-| run 018 (signed off) | dde6e8a | runs/018 |
+| run 020 (signed off) | the head, or 1164cff | runs/020 |
+| run 018 (signed off; RTL with fault S6 of the design review) | dde6e8a | runs/018 |
 | release 1.1 | a1a00ce | runs/014 |
 | release 1.0 | d51d807 | runs/010 |
 
