@@ -596,38 +596,38 @@ specification adds a fixed power to each instance of a macro (8 x 4.0 mW,
 2 x 2.5 mW and 2 x 1.5 mW, 40.0 mW in all), which the report adds as
 sign-off does. The macros' figures are therefore estimates.
 
-.. list-table:: Power of runs/018's layout in milliwatts (estimates)
+.. list-table:: Power of runs/020's layout in milliwatts (estimates)
    :header-rows: 1
 
    * - group
      - TT
      - SS
    * - core_clk
-     - 20.30
-     - 17.96
+     - 19.87
+     - 17.58
    * - smp_clk
-     - 0.98
-     - 0.87
+     - 1.00
+     - 0.89
    * - hclk
-     - 0.25
+     - 0.26
      - 0.27
    * - scan_clk, crossings and the rest
-     - 0.01
+     - 0.00
      - 0.02
    * - macros, from their views
-     - 41.18
-     - 41.18
+     - 41.19
+     - 41.19
    * - macros, the specification's figure
      - 40.00
      - 40.00
    * - total
-     - 102.72
-     - 100.29
+     - 102.33
+     - 99.93
 
-``make power-report`` ran on run 018's final database, in the clone of that
-run. Sign-off's power check read 102.8 mW at TT on the same layout
-(runs/018). Leakage is 0.12 mW of core_clk's 20.3 mW at TT and 0.88 mW of
-its 18.0 mW at SS.
+``make power-report`` ran on run 020's final database, in the clone of that
+run. Sign-off's power check read 102.4 mW at TT on the same layout
+(runs/020). Leakage is 0.13 mW of core_clk's 19.9 mW at TT and 0.91 mW of
+its 17.6 mW at SS.
 
 Clock trees
 -----------
@@ -671,7 +671,11 @@ same enable, since in run 017 one such gate's net read 81.7 ps at its far
 leaf. The trunk and region nets carry a rule of double
 spacing at the default width. At double width, detailed routing left
 rect-only markers on M4 and M5 that it did not clear (run 005, first
-detailed route).
+detailed route). Each root buffer's output net and each net from a
+functional clock port to its controller carry the clock type, since the
+global router keeps only such nets to the clock layers (M4 to M7): in run 019
+the core_clk root net, left with the signal type, lay on M2 and M3 and read
+77.2 ps at a trunk repeater's input at FF.
 The smp_clk, hclk and scan_clk trees are built by the tree builder with SLVT
 BUFx12f and BUFx16f and leaf clusters of 30 flops within 45 um.
 
@@ -750,11 +754,10 @@ against 4,596 (runs/012).
 RTL freeze
 ----------
 
-The RTL is frozen as of commit 3eb841e, the last change to ``rtl/``. On the
-RTL of dde6e8a, the one before it, the bench covered 99.2% of the RTL's lines
-(2,264 of 2,283) and 98.7% of its branches (1,009 of 1,022) with no
-exclusions, and caught 26 of 30 mutants and 16 of 20 control mutants
-(sign-off of runs/018). An RTL change needs a reason from
+The RTL is frozen as of commit 3eb841e, the last change to ``rtl/``. The bench
+covers 99.1% of the RTL's lines (2,269 of 2,290) and 98.6% of its branches
+(1,010 of 1,024) with no exclusions, and catches 26 of 30 mutants and 16 of
+20 control mutants (sign-off of runs/020). An RTL change needs a reason from
 a report, a review or a failing test, and the change is recorded with that
 reason.
 
@@ -762,4 +765,4 @@ The outline at freeze is the L of this plan at 52% utilization, with a
 bounding box of 264.870 x 176.580 um (46,770.7 um2) on the placement grid and
 the notch above x = 158.922 um and y = 97.200 um. The L itself covers
 38,360.6 um2. Later syntheses keep this box, so the floorplan's utilization
-follows the netlist (52.1% for the netlist of runs/018).
+follows the netlist (52.1% for the netlist of runs/020).
