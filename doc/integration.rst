@@ -91,23 +91,23 @@ slow corner, from the pin to the register and SRAM clock pins:
      - skew
      - source
    * - core_clk
-     - 315.4 ps
-     - 340.3 ps
-     - 51.4 ps
-     - runs/018, routed and extracted
+     - 312.1 ps
+     - 334.0 ps
+     - 40.0 ps
+     - runs/020, routed and extracted
    * - smp_clk
-     - 211.5 ps
-     - 220.6 ps
-     - 22.4 ps
-     - runs/018, routed and extracted
+     - 214.0 ps
+     - 223.0 ps
+     - 31.1 ps
+     - runs/020, routed and extracted
    * - hclk
-     - 210.7 ps
-     - 238.7 ps
-     - 43.0 ps
-     - runs/018, routed and extracted
+     - 217.4 ps
+     - 244.7 ps
+     - 43.3 ps
+     - runs/020, routed and extracted
 
-At the fast corner core_clk spans 187.4 to 226.6 ps, smp_clk 130.7 to
-151.0 ps and hclk 134.0 to 164.1 ps (runs/018, target check). hclk enters
+At the fast corner core_clk spans 189.8 to 221.5 ps, smp_clk 126.7 to
+154.5 ps and hclk 139.1 to 168.6 ps (runs/020, target check). hclk enters
 through an SLVT BUFx24 beside its pin, which the tree stage places, and then the
 mux, as core_clk and smp_clk enter through a BUFx24 and their controllers.
 All of these figures rest on the SRAMs' typical-only views and are
@@ -180,9 +180,9 @@ Power
 -----
 
 The static IR-drop limit of 2.5% is shared between the block and the chip
-grid, since their drops add. Sign-off on runs/018's layout read 2.09% on
-VDD (14.6 mV) and 1.83% on VSS, both lowest at the ref FIFO's register file
-near the west edge. The workload's power is 102.8 mW at TT (sign-off). Of
+grid, since their drops add. Sign-off on runs/020's layout read 2.08% on
+VDD (14.6 mV) and 1.82% on VSS, both lowest at the ref FIFO's register file
+near the west edge. The workload's power is 102.4 mW at TT (sign-off). Of
 that, 81.2 mW is the macros': 41.2 mW from their typical-only views and
 40.0 mW that the specification adds for the 12 instances, so the figures
 are estimates. The plan (Power) gives the power by clock domain at TT and SS.

@@ -645,13 +645,15 @@ The survivors change nothing that the interface notes define at the ports.
 Results
 ~~~~~~~
 
-All nine runs pass on the RTL in the sign-off of runs/018, which reports
-48.7 s of simulation for them. ``update_cycles`` is 137,351. The nine runs
-simulate 1,281 us in all. Coverage is 99.2% of lines and 98.7% of
-branches, and the branches of the stream stop's modules that no run reaches
-are a done that arrives during the core's stop count and an engine
+All nine runs pass on the RTL in the sign-off of runs/020, whose logs give
+28.0 s of simulation for them. ``update_cycles`` is 137,351. The nine runs
+simulate 1,281 us in all. Coverage is 99.1% of lines and 98.6% of
+branches, and the branches of the core control and the sequencer that no
+run reaches are a done that arrives during the core's stop count, an engine
 acknowledge that comes before the solve or arm channel of its step has
-finished. In the same sign-off, gatesim passes the nine runs on the
+finished, and a window read that the core control's wait state holds for a
+fallen request or for a RAM still owned (``rtl/core_control.sv`` lines 375
+and 377 in the sign-off's list). In the same sign-off, gatesim passes the nine runs on the
 synthesized and on the final netlist, each from three random starts and
 from all-ones, the stream-end updates at the end of ``ahb`` among them.
 
@@ -768,7 +770,7 @@ Icarus finds every SDF entry by a search of the whole flat top, which makes
 a full annotation slow (about 80 minutes at SS). ``icarus_sdf.py`` therefore
 keeps only the cells and interconnects in the fan-in of the three clock
 roots (pin Y of the two controllers' muxes and of the hclk mux), 63 cells
-on the layout of runs/018. Nothing outside that fan-in can change a root, so
+on the layout of runs/020. Nothing outside that fan-in can change a root, so
 the pulse checks see the delays that matter to them. The converter also
 renames the flat instances (Icarus splits SDF paths at every dot), merges
 conditional paths into one triple that spans them, and leaves out the
@@ -895,7 +897,7 @@ What is not covered
 Results
 ~~~~~~~
 
-The table gives the figures of runs/018, where the checks ran as parts of
+The table gives the figures of runs/020, where the checks ran as parts of
 ``make signoff`` on that run's netlists.
 
 .. list-table::
@@ -905,33 +907,33 @@ The table gives the figures of runs/018, where the checks ran as parts of
      - netlist
      - result
    * - controller
-     - ``build/oeq/1_synth.v`` of runs/018
+     - ``build/oeq/1_synth.v`` of runs/020
      - Pass: two full-width pulses per window from the selected controller
        with scan_en falling at each phase, none in shift, none with
        test_domain 00 or 11, and no runt on the hclk root when test_mode
        changes under reset.
    * - xcheck
-     - ``1_synth.v`` of runs/018
+     - ``1_synth.v`` of runs/020
      - Pass: 1,277 core_clk and 300 hclk cycles with no unknown control
        output, and ID reads 0x4F455131.
    * - scan_shift
-     - ``build/oeq/6_final.v`` of runs/018 and its ``scan_chains.txt``
-     - Pass: 16 chains, seven of 470 flops and nine of 469, 7,511 flops in
+     - ``build/oeq/6_final.v`` of runs/020 and its ``scan_chains.txt``
+     - Pass: 16 chains, nine of 470 flops and seven of 469, 7,513 flops in
        all, with two lockup latches.
    * - controller_ss, controller_ff
-     - ``6_final.v`` of runs/018 with SDF from its ``6_final.odb`` and
+     - ``6_final.v`` of runs/020 with SDF from its ``6_final.odb`` and
        ``6_final.spef``, the roots' fan-in annotated (63 cells)
      - Pass at both corners, with the same windows as the zero-delay run.
        Port to root in functional mode: core 62.3 ps, smp 64.6 ps, hclk
-       48.4 ps at SS; 36.0, 37.1 and 28.3 ps at FF. A run at SS with the
+       48.3 ps at SS; 36.0, 37.1 and 28.2 ps at FF. A run at SS with the
        whole SDF annotated passed on runs/004's layout only (62,837 cells;
        the macros' pins and paths left out, since their models have no
        specify block).
    * - the five demonstrations
      - as above
      - Each check rejects its faulty netlist. The DR5 fault gives 18 errors
-       without delays, 13 at SS and 14 at FF (runt high phases on the core
+       without delays, 14 at SS and 14 at FF (runt high phases on the core
        root). The xcheck fault (coef_valid with no reset) gives 1,278
        errors. The scan_shift fault bypasses the second flop of chain 0,
        following buffers and inverters on the link, and the check rejects
-       it (chain 0 traces 468 of 469 flops, 131 mismatches).
+       it (chain 0 traces 469 of 470 flops, 131 mismatches).
