@@ -98,9 +98,10 @@ checks; in run 020 it took 1 h 41 min on a machine that ran nothing else.
 pins and added a port buffer by name. They run at a1a00ce, release 1.1's
 commit; the head's flow does not run them.
 
-`make ci` took 1,193 to 1,667 s in clean clones with an empty HOME (eight
-runs, the last 1,293 s at b380f62), and 1,384 s in the landing check at
-26c1a6c, against an aim of 20 minutes. Placement, 15 to 17 minutes in CI, is its longest part.
+`.ci/run`, which runs `make ci`, took 695 s (exit status 0) in a clean clone
+with an empty HOME at 2cc070a, placement (469 s) its longest part. On the
+machine before, it took 1,193 to 1,725 s in such clones and 1,775 s in the
+last landing check, against an aim of 20 minutes.
 
 ## Layout of the repository
 
