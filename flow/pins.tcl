@@ -3,6 +3,14 @@ set vertical_layer $::env(PIN_LAYER_VERTICAL)
 set pin_length 0.24
 set pin_width 0.024
 
+# The grid's via stacks under the first M5 strap put M4 pads on the rail tracks
+# at the strap's west edge. West ports on M4 end one track pitch short of that
+# edge, so that a port on a rail track keeps the 40 nm end-to-end spacing.
+set west_pin_length [expr {$::env(PDN_M5_OFFSET) - $::env(PDN_M5_WIDTH) / 2 - 0.048}]
+if {$west_pin_length > $pin_length} {
+  set west_pin_length $pin_length
+}
+
 proc bus {name high {low 0}} {
   set bits {}
   for {set bit $low} {$bit <= $high} {incr bit} {
@@ -35,14 +43,14 @@ proc on_track {value} {
 }
 
 proc place_pin_row {pins edge start step} {
-  global horizontal_layer vertical_layer pin_length pin_width notch_x notch_y
+  global horizontal_layer vertical_layer pin_length west_pin_length pin_width notch_x notch_y
   set position $start
   foreach pin $pins {
     switch $edge {
       west {
-        set location [list [expr {$pin_length / 2}] [on_track $position]]
+        set location [list [expr {$west_pin_length / 2}] [on_track $position]]
         set layer $horizontal_layer
-        set size [list $pin_length $pin_width]
+        set size [list $west_pin_length $pin_width]
       }
       notch_west {
         set location [list [expr {$notch_x - $pin_length / 2}] [on_track $position]]
