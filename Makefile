@@ -18,7 +18,8 @@ PLATFORM_TCL = $(FLOW_DIR)/platform.tcl
 CONSTRAINTS  = $(sort $(wildcard constraints/*.sdc))
 
 .PHONY: all libs synth floorplan pdn place place-report image ci ci-function ci-model ci-flow check-floorplan check-floorplan-fails check-sdc \
-        check-sdc-fails check-layout check-layout-fails check-targets check-targets-fails early clean
+        check-sdc-fails check-layout check-layout-fails check-targets check-targets-fails check-metal-gaps \
+        check-metal-gaps-fails early clean
 
 all: place
 
@@ -143,6 +144,35 @@ check-targets-fails: finish
 	  { echo "FAIL: the targets check failed for another reason"; tail -n 5 $(BUILD_DIR)/logs/targets_check_low_scan_enable.log; exit 1; }; \
 	echo "targets check rejected the lowered scan enable limit"
 
+# End-to-end gaps along each routing layer's direction in the final GDS, over the
+# whole die, which sign-off's deck reads only in sampled windows.
+check-metal-gaps: finish
+	@mkdir -p $(BUILD_DIR)/logs
+	@log=$(BUILD_DIR)/logs/metal_gap_check.log; \
+	klayout -b -r $(FLOW_DIR)/checks/metal_gap_check.py -rd gds_file=$(BUILD_DIR)/6_final.gds > $$log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|INFO) |^(gds|metal gap check):" $$log; \
+	if [ $$status -ne 0 ] || ! grep -q "^metal gap check: passed" $$log; then \
+	  grep -q "^metal gap check:" $$log || tail -n 5 $$log; echo "FAIL: metal gap check, log in $$log"; exit 1; \
+	fi
+
+# The check must reject an M4 box planted 39.75 nm west of a west port and an M5
+# box 39.75 nm south of a south port, each shifted by half the port's width.
+check-metal-gaps-fails: finish
+	@mkdir -p $(BUILD_DIR)/logs
+	@failed=0; \
+	for fault in "M4:^FAIL M4: 39.75 nm along x" "M5:^FAIL M5: 39.75 nm along y"; do \
+	  layer=$${fault%%:*}; expected=$${fault#*:}; log=$(BUILD_DIR)/logs/metal_gap_check_planted_$$layer.log; \
+	  if CHECK_PLANT_GAP=$$layer klayout -b -r $(FLOW_DIR)/checks/metal_gap_check.py \
+	      -rd gds_file=$(BUILD_DIR)/6_final.gds > $$log 2>&1; then \
+	    echo "FAIL: the metal gap check passed a planted $$layer gap"; failed=1; \
+	  elif grep -E "$$expected" $$log; then \
+	    echo "metal gap check rejected the planted $$layer gap"; \
+	  else \
+	    echo "FAIL: the metal gap check failed for another reason"; tail -n 5 $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/4_place.odb --out $(BUILD_DIR)/signoff_early
 
@@ -242,7 +272,7 @@ signoff: finish handoff
 	@mkdir -p $(SIGNOFF_LOGS); \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/1_signoff_run.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory netlist-checks > $(SIGNOFF_LOGS)/2_netlist_checks.log 2>&1 & netlist=$$!; \
-	$(MAKE) --no-print-directory -k check-targets check-targets-fails check-reset-reads check-reset-reads-fails > $(SIGNOFF_LOGS)/3_targets.log 2>&1 & targets=$$!; \
+	$(MAKE) --no-print-directory -k check-targets check-targets-fails check-metal-gaps check-metal-gaps-fails check-reset-reads check-reset-reads-fails > $(SIGNOFF_LOGS)/3_targets.log 2>&1 & targets=$$!; \
 	$(MAKE) --no-print-directory -k check-abstract check-abstract-fails > $(SIGNOFF_LOGS)/4_abstract.log 2>&1 & abstract=$$!; \
 	failed=0; \
 	for part in $$run $$netlist $$targets $$abstract; do wait $$part || failed=1; done; \
