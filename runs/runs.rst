@@ -169,12 +169,12 @@ rest on the fake SRAM macros' typical-only views are estimates.
    * - 011
      - 99c9171 (``make hold-census`` on run 010's build folder)
      - diagnosis only: hold buffers by stage and endpoint, scan links with and without them
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - 011_hold_buffer_diagnosis.rst
    * - 012
      - working tree before 99c9171 (A), 99c9171's flow (B), from run 010's placement
@@ -182,9 +182,9 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - +30.0 (func, tree stage, placement estimates)
      - 0
      - +10.0 (FF, func repair's view, scan inputs apart)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 012_hold_trials.rst
    * - 013
      - e0d45d8, then 0b1c8d5 from the eco (clean clone, ``make -j4 signoff``); a first attempt at 99c9171 was stopped at global route
@@ -266,3 +266,23 @@ rest on the fake SRAM macros' typical-only views are estimates.
      - 0 router markers after 16 iterations, no eco routing; drc and lvs pass
      - 8,182 (standard cells, sign-off)
      - 020_reset_mend_signoff.rst
+   * - 021
+     - 9323bb8 (clean clone, ``make -j4 gds``, then ``signoff run --only drc --seed 15``)
+     - GDS; drc failed on rule/M4.S.2 at the west ports, 6 gaps of 8 nm over the whole GDS (metal gap check)
+     - +25.0 (func, eco report)
+     - 0
+     - +0.9 (FF, func, eco report)
+     - 0 gcells
+     - 0 router markers after 16 iterations; drc fails with seed 15
+     -
+     - 021_west_port_spacing.rst
+   * - 022
+     - f8aedf5 (clean clone, ``make -j4 signoff SIGNOFF_FLAGS=--record``, synthesis taken from run 021's folder)
+     - sign-off: SIGNOFF PASS, every target met, metal gap check passes; 1,938 hold buffers
+     - +29.7 (func and capture, sign-off)
+     - 0
+     - +4.0 (FF, sign-off)
+     - 0 gcells
+     - 0 router markers after 11 iterations, no eco routing; drc and lvs pass, also with seed 15
+     - 8,181 (standard cells, sign-off)
+     - 021_west_port_spacing.rst
