@@ -107,7 +107,7 @@ are named as ``+test=NAME`` of the top-level testbench.
      - Capture bank in MX with clock pins facing the elbow, core_clk pin
        under the elbow, trunk on upper layers.
      - insertion and skew per domain at the clock tree and on the routed
-       layout (``make check-targets``, runs/020)
+       layout (``make check-targets``, runs/021)
    * - DR12
      - moderate
      - At 7,000 um2 of cells the 52% outline is 177 um tall, too short for

@@ -71,6 +71,8 @@ Outline and pins
   edge.
 * Signal pins are on M4 to M7. VDD and VSS pins are M9 straps, which the
   chip grid must meet over their whole length.
+* Signal pins are 0.024 um wide and 0.24 um long, except those on the west
+  edge, which are 0.192 um long.
 
 Clocks
 ------
@@ -91,23 +93,23 @@ slow corner, from the pin to the register and SRAM clock pins:
      - skew
      - source
    * - core_clk
-     - 312.1 ps
-     - 334.0 ps
-     - 40.0 ps
-     - runs/020, routed and extracted
+     - 314.0 ps
+     - 332.2 ps
+     - 39.9 ps
+     - run 022 (runs/021), routed and extracted
    * - smp_clk
-     - 214.0 ps
-     - 223.0 ps
-     - 31.1 ps
-     - runs/020, routed and extracted
+     - 215.5 ps
+     - 221.7 ps
+     - 26.2 ps
+     - run 022 (runs/021), routed and extracted
    * - hclk
-     - 217.4 ps
-     - 244.7 ps
-     - 43.3 ps
-     - runs/020, routed and extracted
+     - 213.2 ps
+     - 240.3 ps
+     - 42.5 ps
+     - run 022 (runs/021), routed and extracted
 
-At the fast corner core_clk spans 189.8 to 221.5 ps, smp_clk 126.7 to
-154.5 ps and hclk 139.1 to 168.6 ps (runs/020, target check). hclk enters
+At the fast corner core_clk spans 187.9 to 221.4 ps, smp_clk 128.1 to
+153.4 ps and hclk 136.6 to 165.6 ps (run 022, target check). hclk enters
 through an SLVT BUFx24 beside its pin, which the tree stage places, and then the
 mux, as core_clk and smp_clk enter through a BUFx24 and their controllers.
 All of these figures rest on the SRAMs' typical-only views and are
@@ -180,9 +182,10 @@ Power
 -----
 
 The static IR-drop limit of 2.5% is shared between the block and the chip
-grid, since their drops add. Sign-off on runs/020's layout read 2.08% on
-VDD (14.6 mV) and 1.82% on VSS, both lowest at the ref FIFO's register file
-near the west edge. The workload's power is 102.4 mW at TT (sign-off). Of
+grid, since their drops add. Sign-off on run 022's layout (runs/021) read
+2.09% on VDD (14.6 mV) and 1.82% on VSS, both lowest at the ref FIFO's
+register file near the west edge. The workload's power is 102.6 mW at TT
+(sign-off). Of
 that, 81.2 mW is the macros': 41.2 mW from their typical-only views and
 40.0 mW that the specification adds for the 12 instances, so the figures
 are estimates. The plan (Power) gives the power by clock domain at TT and SS.

@@ -581,6 +581,19 @@ carry the current down from the supply pins. Over each macro a finer M5 grid
 on M6. The M2 rails were added after the first routed layout, whose worst
 drop lay on the M1 rails at the ends of the row pieces beside the macros.
 
+The stacked vias that join the rails to an M5 strap put an M4 pad on each
+rail's track under the strap. The first VDD strap spans x = 0.24 to 0.36 um,
+so the west ports on M4 are 0.192 um long and end one track pitch short of
+it, to keep the kit's 40 nm M4 end-to-end spacing (M4.S.2) where a port lies
+on a rail's track. Ports on the other edges are 0.24 um long. Sign-off's
+deck reads a sample of the die's 10 um windows, so the project's metal gap
+check (``make check-metal-gaps``) measures the end-to-end gaps on M4 to M7
+over the whole final GDS. It merges drawn and pin shapes and closes each
+layer along its direction, so that it finds every empty run under 40 nm
+whatever the length of the facing edges. Gaps across a layer, corner
+spacing and the macros' own shapes, which the GDS does not hold, are not
+measured.
+
 Power
 -----
 
@@ -596,38 +609,38 @@ specification adds a fixed power to each instance of a macro (8 x 4.0 mW,
 2 x 2.5 mW and 2 x 1.5 mW, 40.0 mW in all), which the report adds as
 sign-off does. The macros' figures are therefore estimates.
 
-.. list-table:: Power of runs/020's layout in milliwatts (estimates)
+.. list-table:: Power of run 022's layout in milliwatts (estimates)
    :header-rows: 1
 
    * - group
      - TT
      - SS
    * - core_clk
-     - 19.87
-     - 17.58
+     - 20.10
+     - 17.72
    * - smp_clk
-     - 1.00
+     - 1.01
      - 0.89
    * - hclk
-     - 0.26
+     - 0.25
      - 0.27
    * - scan_clk, crossings and the rest
      - 0.00
      - 0.02
    * - macros, from their views
      - 41.19
-     - 41.19
+     - 41.18
    * - macros, the specification's figure
      - 40.00
      - 40.00
    * - total
-     - 102.33
-     - 99.93
+     - 102.54
+     - 100.08
 
-``make power-report`` ran on run 020's final database, in the clone of that
-run. Sign-off's power check read 102.4 mW at TT on the same layout
-(runs/020). Leakage is 0.13 mW of core_clk's 19.9 mW at TT and 0.91 mW of
-its 17.6 mW at SS.
+``make power-report`` ran on run 022's final database, in the clone of that
+run. Sign-off's power check read 102.6 mW at TT on the same layout
+(runs/021). Leakage is 0.12 mW of core_clk's 20.1 mW at TT and 0.85 mW of
+its 17.7 mW at SS.
 
 Clock trees
 -----------
