@@ -112,8 +112,8 @@ runs/021). Only run 021's GDS was measured.
 pins and added a port buffer by name. They run at a1a00ce, release 1.1's
 commit; the head's flow does not run them.
 
-`.ci/run`, which runs `make ci`, took 695 s (exit status 0) in a clean clone
-with an empty HOME at 2cc070a, placement (469 s) its longest part. On the
+`.ci/run`, which runs `make ci`, took 707 s (exit status 0) in a clean clone
+with an empty HOME at e11245a. On the
 machine before, it took 1,193 to 1,725 s in such clones and 1,775 s in the
 last landing check, against an aim of 20 minutes.
 
